@@ -1,0 +1,277 @@
+Kanyemba-CFU block specification
+=================================
+
+Kanyemba-CFU is the constant-folding unit in the rename stage of one core of a 64-core
+server processor.
+Every cycle it takes a rename group of eight decoded RV64 integer micro-ops from the map
+stage, folds those whose sources are known, and passes the whole group to dispatch with
+no stall.
+A folded micro-op leaves eliminated, with its value and a materialize flag.
+The block is built in ASAP7 at 1.0 GHz as eight identical slot tiles (``cfu_tile``,
+instances ``u_tile_0`` to ``u_tile_7``), hardened once and placed eight times, under a
+top level (``kanyemba_cfu``).
+The known-value tracking, the three-level depth limit and the table recovery follow the
+paper "Continuous Optimization" (Sections 3.1, 6.1 and 6.4), without its memory
+optimizations.
+
+The ports, registers and the outcome of every conflict are given in the Kanyemba-CFU
+interface document.
+The cycle numbering used here (cycle *n*, edge *n + 1*, a group presented in cycle *n*)
+is defined there.
+
+Function
+--------
+
+Values
+~~~~~~
+
+A value is a known bit and a 32-bit value that is sign-extended to 64 bits.
+Register x0 is always known as zero and is never written.
+The result of each class, and when it is representable, is in the interface document.
+A micro-op that does not fold makes its destination unknown.
+
+Youngest writer
+~~~~~~~~~~~~~~~
+
+A slot is a writer of register *r* when it is valid, has ``write`` set and has
+``rd`` equal to *r*, with *r* not x0.
+For each source *r* of slot *i* of group *G* (the group presented in cycle *g*), the
+youngest writer is searched in this order, and the first one found is used:
+
+1. The highest slot *j < i* of *G* that writes *r* (an in-group source).
+2. For *d* from 1 to 6, the highest slot of the group presented in cycle *g - d* that
+   writes *r* (a window source at distance *d*).
+3. Otherwise the source is a table source.
+
+A squashed group, and a group cleared by a reset, contains no writer.
+A source x0 is known as zero and has no writer.
+
+Levels and fold candidates
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each source gets a level bound, and the level of a micro-op is the largest bound over its
+sources, or 0 without sources.
+
+.. list-table:: Source bounds
+   :header-rows: 1
+
+   * - Source
+     - Level bound
+     - Excluded when
+   * - x0
+     - 0
+     - never
+   * - In-group, writer at level *p*
+     - *p + 1*
+     - chaining is disabled, or the writer is not a fold candidate
+   * - Window, distance *d* from 1 to *D*, writer at level *p*
+     - max(0, *p - d + 1*)
+     - the writer is not a fold candidate
+   * - Window, distance *d* from *D + 1* to 4
+     - 0
+     - always (the value is in flight outside the window)
+   * - Window, distance 5 or 6
+     - 0
+     - the writer is not a fold candidate
+   * - Table
+     - 0
+     - the table is being restored (the six groups after a recovery)
+
+*D* is the forwarding depth, ``WINDOW_DEPTH`` of ``cfu_tile``.
+
+A micro-op is a fold candidate when it is valid, its class is foldable and enabled in
+the ``FOLD_ENABLE`` value sampled at its lookup, no source is excluded, and its level is
+at most 3.
+A fold candidate folds when every source is known and its result is representable.
+An in-group or window source is known when its writer folded, with the writer's value.
+A table source is known when the table entry is known, with its value.
+
+A chain that starts in an earlier group shares the four levels with the in-group chain.
+A writer at level 3 in group *G - 1* gives a bound of 3 to its reader in *G*, so an
+in-group reader of that reader has level 4 and does not fold.
+One rename ALU level fits in a cycle at 1.0 GHz, so no design of this pipeline can do
+better.
+
+Tables
+~~~~~~
+
+Each tile holds its own known-value table of 32 entries.
+Every group writes every tile's table seven cycles after it is presented, so the table
+read by the group presented in cycle *g* holds the writes of every group presented in
+cycle *g - 7* or earlier.
+Each writer writes its register with its result, known if it folded and unknown if not.
+When two slots of a group write one register, the higher slot's write is kept.
+
+The top holds the retirement-side table, of the same format, written by up to eight
+retiring micro-ops a cycle.
+After a recovery the top copies it into every tile's table (see Recovery in the interface
+document).
+
+Materialize flag
+~~~~~~~~~~~~~~~~
+
+A folded slot *i* that writes register *r* leaves with ``dsp_materialize`` set, unless a
+later slot *j* of the same group writes *r* and no slot *k* with *i < k <= j* is a
+branch, may trap, or reads *r* without being folded.
+In that case the flag is cleared.
+Only valid slots count as *j* or *k*.
+``dsp_materialize`` is zero for a slot that did not fold or that writes no register.
+
+Pipeline
+--------
+
+Group *G*, presented in cycle *g*, is held by register stage R*k* during cycle
+*g + 1 + k*.
+The latency from the west input register (R0) to the east output register (R7) is seven
+cycles, one under the limit of eight.
+
+.. list-table:: Register stages
+   :header-rows: 1
+
+   * - Stage
+     - Where
+     - Work in the cycle before it
+   * - R0
+     - top, west strip
+     - group sampled from ``map_*``
+   * - R1
+     - tile
+     - lookup: youngest-writer search, levels, candidates, table read, operands captured
+   * - R2, R3, R4, R5
+     - tile
+     - level 0, 1, 2 and 3 execute, one rename ALU for each level
+   * - R6
+     - tile
+     - slot output register
+   * - R7
+     - top, east strip
+     - materialize flags, event counting
+
+Stage R*(k + 2)* drives network N*k* (N0 to N3).
+Each tile drives its own lane (33 bits, known and value) of N0 to N3, and every tile
+receives all eight lanes of each.
+Lane *s* of N*k* holds slot *s*'s result once its level is at most *k*, and is unknown
+before.
+
+During level *L* of group *G*, group *G - d* is in stage R*(L + d + 1)* and drives
+N*(L + d - 1)*.
+
+.. list-table:: Where a source value comes from
+   :header-rows: 1
+
+   * - Youngest writer
+     - Read from
+   * - Earlier slot *j* of *G*
+     - lane *j* of N*(L - 1)* during level *L*
+   * - *G - d*, *d* from 1 to *D*
+     - lane of N*(L + d - 1)* during level *L*, or of N3 during level *4 - d* and held when *L + d - 1 > 3*
+   * - *G - 5*
+     - lane of N3 during the lookup
+   * - *G - 6*
+     - capture register during the lookup
+   * - *G - 7* and older
+     - table, during the lookup
+
+Each tile captures all eight N3 lanes at the end of the N3 cycle and writes its table
+from that capture register in the next cycle.
+
+Slot tile
+---------
+
+``cfu_tile`` has one parameter, ``WINDOW_DEPTH`` (*D*), set by its default value,
+because a hardened block is instantiated without parameter overrides.
+It learns its slot number from tie pins.
+Every tile decodes the whole group, so that identical tiles need no slot-specific logic.
+
+.. list-table:: Tile ports
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - Core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - Synchronous reset, active low, from the top's distribution register
+   * - ``slot_id``
+     - in
+     - 3
+     - Slot number, tied at the top
+   * - ``scan_enable``
+     - in
+     - 1
+     - Scan shift enable and clock-gate test enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2
+     - Scan chains; ``scan_out`` is low in the RTL
+   * - ``fold_enable``
+     - in
+     - 4
+     - ``FOLD_ENABLE[3:0]``, sampled with the group at its lookup
+   * - ``grp_valid``, ``grp_rd``, ``grp_rs1``, ``grp_rs2``, ``grp_use_rs1``, ``grp_use_rs2``, ``grp_write``, ``grp_class``
+     - in
+     - as ``map_*``
+     - The whole group from R0, the same nets at every tile
+   * - ``slot_imm``, ``slot_branch``, ``slot_trap``
+     - in
+     - 32, 1, 1
+     - This slot's fields from R0
+   * - ``flush``
+     - in
+     - 1
+     - High in cycle *T + 1* after a recovery pulse in cycle *T*
+   * - ``restore_valid``, ``restore_row``, ``restore_known``, ``restore_value``
+     - in
+     - 1, 2, 1, 32
+     - Entry 8 x ``restore_row`` + ``slot_id`` of the retirement-side table, loaded into R5
+   * - ``n0_out`` to ``n3_out``
+     - out
+     - 33 each
+     - This slot's lane of N0 to N3, ``{known, value}``
+   * - ``n0_in`` to ``n3_in``
+     - in
+     - 8 x 33 each
+     - All eight lanes of N0 to N3, lane *j* in bits ``[33j + 32 : 33j]``
+   * - ``out_valid``, ``out_folded``, ``out_value``
+     - out
+     - 1, 1, 32
+     - R6: this slot's outcome
+   * - ``out_rd``, ``out_rs1``, ``out_rs2``, ``out_use_rs1``, ``out_use_rs2``, ``out_write``, ``out_class``, ``out_branch``, ``out_trap``, ``out_imm``
+     - out
+     - as ``map_*``
+     - R6: this slot's micro-op fields
+
+Recovery inside the block
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top registers ``rob_recover`` once, and drives ``flush`` from that register in cycle
+*T + 1*.
+At edge *T + 2* every tile clears the valid bits of R1 to R6 and its history, and the
+west input register's group (presented in *T*) does not enter R1.
+Table sources are excluded for the lookups in cycles *T + 2* to *T + 7*.
+
+The retirement-side table takes the retirement writes presented in cycle *c* at edge
+*c + 2*.
+In cycles *T + 2 + r*, *r* from 0 to 3, the top reads row *r* of the retirement-side
+table and drives ``restore_*`` to every tile, entry 8r + s to tile *s*.
+Each tile loads the entry into R5, as its N3 lane, at edge *T + 3 + r*, captures it with
+the other lanes, and writes row *r* of its table at edge *T + 5 + r*.
+The last row is in the table for the lookup in cycle *T + 8*, of the group presented in
+*T + 7*.
+
+Resets inside the block
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` passes a two-flop synchronizer (``cfu_reset_sync``) and one distribution
+register for each destination (each tile and each strip), so that every register leaves
+reset on the same edge.
+``cfg_rst_n`` passes a two-flop synchronizer in the ``cfg_clk`` domain for the
+register-port side, and a second one in the ``clk`` domain for the core side of the
+handshake, which the core reset does not clear.
+In test mode (``test_mode`` high) the synchronizers are bypassed.
