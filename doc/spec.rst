@@ -275,3 +275,76 @@ reset on the same edge.
 register-port side, and a second one in the ``clk`` domain for the core side of the
 handshake, which the core reset does not clear.
 In test mode (``test_mode`` high) the synchronizers are bypassed.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Registers
+   * - ``clk``
+     - 1.0 ns
+     - core clock, a quarter of the 4.0 GHz DDR5-8000 clock that the SoC ratios to
+     - every tile, the west and east strips, most of the south strip
+   * - ``cfg_clk``
+     - 5.0 ns
+     - register-port clock, asynchronous to ``clk``
+     - the register-port side of the handshake in the south strip
+
+The block has two modes.
+In the functional mode ``func`` both clocks run at their own periods.
+In the scan-shift mode ``shift`` both clocks run at 10.0 ns with ``scan_enable`` high.
+Scan is full.
+Each tile has two chains, and the top has two on ``clk`` and one on ``cfg_clk``, so no
+chain mixes clock domains.
+Every clock gate is a ``cfu_clock_gate`` whose test enable is ``scan_enable``.
+
+The only crossing between the clocks is the register-port handshake.
+The request and the acknowledge each pass a two-flop synchronizer, and the address,
+write data and read data cross as held data that the synchronized request or
+acknowledge qualifies.
+
+Timing targets
+--------------
+
+Every target holds at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip variation, and
+hold also at the fast corner (FF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - ``clk`` period
+     - 1.0 ns, setup uncertainty 30 ps, hold uncertainty 8 ps
+   * - Latency, west input register to east output register
+     - at most 8 cycles (7 by design)
+   * - ``map_*`` input delay
+     - 400 ps
+   * - ``dsp_*`` output delay
+     - 450 ps
+   * - ``rob_*`` input delay
+     - 550 ps
+   * - ``csr_*`` input and output delay
+     - 2.0 ns on ``cfg_clk``
+   * - Port drivers and loads
+     - ``BUFx2_ASAP7_75t_R`` and 4 fF on every port
+   * - Threshold voltage mix
+     - SLVT at most 35% of cells, LVT unrestricted
+   * - Tile utilization
+     - 52%
+   * - Top channels
+     - at most 12 um wide
+   * - Static IR drop
+     - at most 3% of supply per rail at 1.25 times peak power, in every tile instance and at the top
+
+Peak power is the power of the testbench's sustained workload, with full groups every
+cycle and every slot foldable.
+The 3% drop limit is shared between the levels because their drops add.
+Each tile may drop 0.75% and the top grid 2.25%.
+The sign-off tool measures drop at the workload's power, so the limits it applies are
+these shares divided by 1.25, 0.6% in the tile and 1.8% at the top.

@@ -1,0 +1,72 @@
+{
+  "top": "cfu_tile",
+  "files": [
+    "rtl/cfu_clock_gate.v",
+    "rtl/cfu_known_table.v",
+    "rtl/cfu_level_stage.v",
+    "rtl/cfu_lookup.v",
+    "rtl/cfu_prefix_adder.v",
+    "rtl/cfu_rename_alu.v",
+    "rtl/cfu_tile.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "kanyemba_cfu_tb",
+    "files": [
+      "rtl/cfu_csr_port.v",
+      "rtl/cfu_csr_registers.v",
+      "rtl/cfu_dispatch_output.v",
+      "rtl/cfu_group_input.v",
+      "rtl/cfu_recovery.v",
+      "rtl/cfu_reset_distribution.v",
+      "rtl/cfu_reset_sync.v",
+      "rtl/cfu_retire_table.v",
+      "rtl/cfu_sync.v",
+      "rtl/kanyemba_cfu.v",
+      "tb/kanyemba_cfu_tb.sv"
+    ],
+    "inc": [
+      "."
+    ],
+    "data": [
+      "model/cfu_model.sv"
+    ],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_tile_0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/cfu_model.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/cfu_tile/config.mk",
+    "sdc": [
+      "constraints/cfu_tile_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_groups_per_cycle",
+    "claimed": 1.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Continuous Optimization, Sections 3.1, 6.1 and 6.4"
+    ]
+  }
+}

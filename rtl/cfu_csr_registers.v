@@ -1,0 +1,63 @@
+// Control and event registers
+
+module cfu_csr_registers (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        access_valid,
+    input  wire        access_write,
+    input  wire [3:0]  access_addr,
+    input  wire [31:0] access_wdata,
+    input  wire [3:0]  fold_events,
+    input  wire [3:0]  clear_events,
+    output reg  [31:0] read_value,
+    output wire [3:0]  fold_enable
+);
+
+    localparam ADDR_FOLD_ENABLE = 4'd0;
+    localparam ADDR_FOLD_COUNT = 4'd1;
+    localparam ADDR_CLEAR_COUNT = 4'd2;
+
+    reg  [3:0]  fold_enable_q;
+    reg  [31:0] fold_count;
+    reg  [31:0] clear_count;
+
+    wire write_fold_enable = access_valid & access_write & (access_addr == ADDR_FOLD_ENABLE);
+    wire write_fold_count = access_valid & access_write & (access_addr == ADDR_FOLD_COUNT);
+    wire write_clear_count = access_valid & access_write & (access_addr == ADDR_CLEAR_COUNT);
+
+    // Update the registers
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            fold_enable_q <= 4'hF;
+            fold_count <= 32'd0;
+            clear_count <= 32'd0;
+        end else begin
+            if (write_fold_enable) begin
+                fold_enable_q <= access_wdata[3:0];
+            end
+            if (write_fold_count) begin
+                fold_count <= access_wdata;
+            end else begin
+                fold_count <= fold_count + {28'd0, fold_events};
+            end
+            if (write_clear_count) begin
+                clear_count <= access_wdata;
+            end else begin
+                clear_count <= clear_count + {28'd0, clear_events};
+            end
+        end
+    end
+
+    assign fold_enable = fold_enable_q;
+
+    // Select the read value
+    always @* begin
+        case (access_addr)
+            ADDR_FOLD_ENABLE: read_value = {28'd0, fold_enable_q};
+            ADDR_FOLD_COUNT:  read_value = fold_count;
+            ADDR_CLEAR_COUNT: read_value = clear_count;
+            default:          read_value = 32'd0;
+        endcase
+    end
+
+endmodule

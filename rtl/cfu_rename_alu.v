@@ -1,0 +1,80 @@
+// Rename ALU
+
+module cfu_rename_alu (
+    input  wire [3:0]  op_class,
+    input  wire [31:0] operand_a,
+    input  wire [31:0] operand_b,
+    output wire [31:0] result,
+    output wire        representable
+);
+
+    // Decode the class
+    wire is_add  = (op_class == 4'd1);
+    wire is_sub  = (op_class == 4'd2);
+    wire is_sll  = (op_class == 4'd3);
+    wire is_srl  = (op_class == 4'd4);
+    wire is_sra  = (op_class == 4'd5);
+    wire is_and  = (op_class == 4'd6);
+    wire is_or   = (op_class == 4'd7);
+    wire is_xor  = (op_class == 4'd8);
+    wire is_addw = (op_class == 4'd9);
+    wire is_subw = (op_class == 4'd10);
+    wire is_sllw = (op_class == 4'd11);
+    wire is_srlw = (op_class == 4'd12);
+    wire is_sraw = (op_class == 4'd13);
+
+    wire subtract = is_sub | is_subw;
+    wire word     = is_addw | is_subw | is_sllw | is_srlw | is_sraw;
+    wire sign_a   = operand_a[31];
+
+    // Add or subtract on 33 bits, enough for two sign-extended words
+    wire [32:0] addend_a = {sign_a, operand_a};
+    wire [32:0] addend_b = {33{subtract}} ^ {operand_b[31], operand_b};
+    wire [32:0] sum;
+
+    cfu_prefix_adder #(
+        .WIDTH (33)
+    ) u_adder (
+        .addend_a (addend_a),
+        .addend_b (addend_b),
+        .carry_in (subtract),
+        .sum      (sum)
+    );
+
+    wire        sum_fits = (sum[32] == sum[31]);
+
+    // Shift the sign-extended operand on 64 bits
+    wire [5:0]  amount     = {operand_b[5] & ~word, operand_b[4:0]};
+    wire [63:0] wide_a     = {{32{sign_a}}, operand_a};
+    wire [63:0] left       = wide_a << amount;
+    wire        left_fits  = (&left[63:31]) | ~(|left[63:31]);
+
+    // Zero the upper word for SRLW so that zeros enter bit 31
+    wire [63:0] right_in   = {is_srlw ? 32'd0 : {32{sign_a}}, operand_a};
+    wire [63:0] shifted    = right_in >> amount;
+    wire [63:0] fill_mask  = ~({64{1'b1}} >> amount);
+    wire        fill       = (is_sra | is_sraw) & sign_a;
+    wire [63:0] right      = shifted | ({64{fill}} & fill_mask);
+    wire        right_fits = (&right[63:31]) | ~(|right[63:31]);
+
+    // Select the result
+    wire take_sum   = is_add | is_sub | is_addw | is_subw;
+    wire take_left  = is_sll | is_sllw;
+    wire take_right = is_srl | is_sra | is_srlw | is_sraw;
+
+    assign result = ({32{take_sum}} & sum[31:0])
+                  | ({32{take_left}} & left[31:0])
+                  | ({32{take_right}} & right[31:0])
+                  | ({32{is_and}} & (operand_a & operand_b))
+                  | ({32{is_or}} & (operand_a | operand_b))
+                  | ({32{is_xor}} & (operand_a ^ operand_b));
+
+    assign representable = ((is_add | is_sub) & sum_fits)
+                         | (is_sll & left_fits)
+                         | ((is_srl | is_sra) & right_fits)
+                         | word
+                         | is_and
+                         | is_or
+                         | is_xor;
+
+endmodule

@@ -1,0 +1,332 @@
+// Slot tile
+
+module cfu_tile #(
+    parameter WINDOW_DEPTH = 2
+) (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire [2:0]   slot_id,
+    input  wire         scan_enable,
+    input  wire [1:0]   scan_in,
+    output wire [1:0]   scan_out,
+    input  wire [3:0]   fold_enable,
+    input  wire [7:0]   grp_valid,
+    input  wire [39:0]  grp_rd,
+    input  wire [39:0]  grp_rs1,
+    input  wire [39:0]  grp_rs2,
+    input  wire [7:0]   grp_use_rs1,
+    input  wire [7:0]   grp_use_rs2,
+    input  wire [7:0]   grp_write,
+    input  wire [31:0]  grp_class,
+    input  wire [31:0]  slot_imm,
+    input  wire         slot_branch,
+    input  wire         slot_trap,
+    input  wire         flush,
+    input  wire         restore_valid,
+    input  wire [1:0]   restore_row,
+    input  wire         restore_known,
+    input  wire [31:0]  restore_value,
+    output wire [32:0]  n0_out,
+    output wire [32:0]  n1_out,
+    output wire [32:0]  n2_out,
+    output wire [32:0]  n3_out,
+    input  wire [263:0] n0_in,
+    input  wire [263:0] n1_in,
+    input  wire [263:0] n2_in,
+    input  wire [263:0] n3_in,
+    output reg          out_valid,
+    output reg          out_folded,
+    output reg  [31:0]  out_value,
+    output reg  [4:0]   out_rd,
+    output reg  [4:0]   out_rs1,
+    output reg  [4:0]   out_rs2,
+    output reg          out_use_rs1,
+    output reg          out_use_rs2,
+    output reg          out_write,
+    output reg  [3:0]   out_class,
+    output reg          out_branch,
+    output reg          out_trap,
+    output reg  [31:0]  out_imm
+);
+
+    // Tie the scan outputs low until the flow stitches the chains
+    assign scan_out = 2'b00;
+
+    wire keep = rst_n & ~flush;
+
+    // Select the own slot's fields from the group
+    wire        own_valid   = grp_valid[slot_id];
+    wire [4:0]  own_rs1     = grp_rs1[5*slot_id +: 5];
+    wire [4:0]  own_rs2     = grp_rs2[5*slot_id +: 5];
+    wire [55:0] own_fields  = {grp_rd[5*slot_id +: 5],
+                               own_rs1,
+                               own_rs2,
+                               grp_use_rs1[slot_id],
+                               grp_use_rs2[slot_id],
+                               grp_write[slot_id],
+                               grp_class[4*slot_id +: 4],
+                               slot_branch,
+                               slot_trap,
+                               slot_imm};
+
+    // Window history, one group of eight slots per distance
+    reg  [47:0]                 hist_writer;
+    reg  [239:0]                hist_rd;
+    reg  [47:0]                 hist_cand;
+    reg  [16*WINDOW_DEPTH-1:0]  hist_level;
+
+    // Capture of the N3 lanes, with the restore row that rides along
+    reg  [263:0]                capture_lanes;
+    reg                         capture_restore;
+    reg  [1:0]                  capture_row;
+
+    // Lookups left with the table excluded after a recovery
+    reg  [2:0]                  exclude_count;
+
+    wire                        table_excluded = |exclude_count;
+
+    // Look up the group
+    wire [7:0]  group_writer;
+    wire [7:0]  group_cand;
+    wire [15:0] group_level;
+    wire        lookup_cand;
+    wire [1:0]  lookup_level;
+    wire [40:0] lookup_operand_a;
+    wire [40:0] lookup_operand_b;
+    wire [32:0] table_entry_a;
+    wire [32:0] table_entry_b;
+
+    cfu_lookup #(
+        .WINDOW_DEPTH (WINDOW_DEPTH)
+    ) u_lookup (
+        .slot_id        (slot_id),
+        .fold_enable    (fold_enable),
+        .table_excluded (table_excluded),
+        .grp_valid      (grp_valid),
+        .grp_rd         (grp_rd),
+        .grp_rs1        (grp_rs1),
+        .grp_rs2        (grp_rs2),
+        .grp_use_rs1    (grp_use_rs1),
+        .grp_use_rs2    (grp_use_rs2),
+        .grp_write      (grp_write),
+        .grp_class      (grp_class),
+        .slot_imm       (slot_imm),
+        .hist_writer    (hist_writer),
+        .hist_rd        (hist_rd),
+        .hist_cand      (hist_cand),
+        .hist_level     (hist_level),
+        .n3_in          (n3_in),
+        .capture_lanes  (capture_lanes),
+        .table_entry_a  (table_entry_a),
+        .table_entry_b  (table_entry_b),
+        .group_writer   (group_writer),
+        .group_cand     (group_cand),
+        .group_level    (group_level),
+        .own_cand       (lookup_cand),
+        .own_level      (lookup_level),
+        .own_operand_a  (lookup_operand_a),
+        .own_operand_b  (lookup_operand_b)
+    );
+
+    // Known-value table, written from the capture register
+    cfu_known_table u_table (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .scan_enable     (scan_enable),
+        .flush           (flush),
+        .capture_lanes   (capture_lanes),
+        .capture_restore (capture_restore),
+        .capture_row     (capture_row),
+        .writer_valid    (hist_writer[47:40]),
+        .writer_rd       (hist_rd[239:200]),
+        .read_reg_a      (own_rs1),
+        .read_reg_b      (own_rs2),
+        .read_entry_a    (table_entry_a),
+        .read_entry_b    (table_entry_b)
+    );
+
+    // Shift the history, dropping every group on a flush
+    always @(posedge clk) begin
+        hist_writer <= keep ? {hist_writer[39:0], group_writer} : 48'd0;
+        hist_rd     <= {hist_rd[199:0], grp_rd};
+        hist_cand   <= {hist_cand[39:0], group_cand};
+    end
+
+    generate
+        if (WINDOW_DEPTH > 1) begin : g_hist_level
+            always @(posedge clk)
+                hist_level <= {hist_level[16*WINDOW_DEPTH-17:0], group_level};
+        end else begin : g_hist_level
+            always @(posedge clk)
+                hist_level <= group_level;
+        end
+    endgenerate
+
+    // Count the lookups that follow a flush
+    always @(posedge clk) begin
+        if (!rst_n)
+            exclude_count <= 3'd0;
+        else if (flush)
+            exclude_count <= 3'd6;
+        else if (table_excluded)
+            exclude_count <= exclude_count - 3'd1;
+    end
+
+    // Stage registers, each vector indexed by stage number
+    wire [5:1]     valid_q;
+    wire [4:1]     cand_q;
+    wire [9:2]     level_q;
+    wire [204:41]  operand_a_q;
+    wire [204:41]  operand_b_q;
+    wire [197:66]  result_q;
+    wire [335:56]  fields_q;
+
+    // Load R1 from the lookup
+    reg         r1_valid;
+    reg         r1_cand;
+    reg  [1:0]  r1_level;
+    reg  [40:0] r1_operand_a;
+    reg  [40:0] r1_operand_b;
+    reg  [55:0] r1_fields;
+
+    always @(posedge clk) begin
+        r1_valid     <= keep & own_valid;
+        r1_cand      <= lookup_cand;
+        r1_level     <= lookup_level;
+        r1_operand_a <= lookup_operand_a;
+        r1_operand_b <= lookup_operand_b;
+        r1_fields    <= own_fields;
+    end
+
+    assign valid_q[1]          = r1_valid;
+    assign cand_q[1]           = r1_cand;
+    assign level_q[3:2]        = r1_level;
+    assign operand_a_q[81:41]  = r1_operand_a;
+    assign operand_b_q[81:41]  = r1_operand_b;
+    assign fields_q[111:56]    = r1_fields;
+
+    wire [1055:0] network_in = {n3_in, n2_in, n1_in, n0_in};
+
+    genvar level;
+    generate
+        for (level = 0; level < 4; level = level + 1) begin : g_level
+            localparam STAGE     = level + 1;
+            localparam FIRST_NET = (level > 0) ? level - 1 : 0;
+            localparam LAST_NET  = (level + WINDOW_DEPTH > 4) ? 3 : level + WINDOW_DEPTH - 1;
+            localparam NETS      = LAST_NET - FIRST_NET + 1;
+
+            wire [32:0] result_in;
+            wire [40:0] operand_a_next;
+            wire [40:0] operand_b_next;
+            wire [32:0] result_next;
+
+            if (level == 0) begin : g_first
+                assign result_in = 33'd0;
+            end else begin : g_later
+                assign result_in = result_q[33*STAGE +: 33];
+            end
+
+            // Execute level L for the group in stage L + 1
+            cfu_level_stage #(
+                .LEVEL        (level),
+                .WINDOW_DEPTH (WINDOW_DEPTH)
+            ) u_stage (
+                .valid          (valid_q[STAGE]),
+                .cand           (cand_q[STAGE]),
+                .level          (level_q[2*STAGE +: 2]),
+                .op_class       (fields_q[56*STAGE+34 +: 4]),
+                .operand_a      (operand_a_q[41*STAGE +: 41]),
+                .operand_b      (operand_b_q[41*STAGE +: 41]),
+                .result_in      (result_in),
+                .lanes          (network_in[264*FIRST_NET +: 264*NETS]),
+                .operand_a_next (operand_a_next),
+                .operand_b_next (operand_b_next),
+                .result_next    (result_next)
+            );
+
+            reg         valid_r;
+            reg  [32:0] result_r;
+            reg  [55:0] fields_r;
+
+            if (level < 3) begin : g_execute
+                reg         cand_r;
+                reg  [1:0]  level_r;
+                reg  [40:0] operand_a_r;
+                reg  [40:0] operand_b_r;
+
+                always @(posedge clk) begin
+                    valid_r       <= keep & valid_q[STAGE];
+                    cand_r        <= cand_q[STAGE];
+                    level_r       <= level_q[2*STAGE +: 2];
+                    operand_a_r   <= operand_a_next;
+                    operand_b_r   <= operand_b_next;
+                    result_r[32]  <= keep & result_next[32];
+                    result_r[31:0] <= result_next[31:0];
+                    fields_r      <= fields_q[56*STAGE +: 56];
+                end
+
+                assign cand_q[STAGE+1]                = cand_r;
+                assign level_q[2*STAGE+2 +: 2]        = level_r;
+                assign operand_a_q[41*STAGE+41 +: 41] = operand_a_r;
+                assign operand_b_q[41*STAGE+41 +: 41] = operand_b_r;
+            end else begin : g_restore
+                reg         restore_pending;
+                reg  [1:0]  restore_pending_row;
+
+                // Load R5 with the restore entry in place of the level 3 result
+                always @(posedge clk) begin
+                    valid_r  <= keep & valid_q[STAGE];
+                    fields_r <= fields_q[56*STAGE +: 56];
+                    if (restore_valid) begin
+                        result_r[32]   <= rst_n & restore_known;
+                        result_r[31:0] <= restore_value;
+                    end else begin
+                        result_r[32]   <= keep & result_next[32];
+                        result_r[31:0] <= result_next[31:0];
+                    end
+                    restore_pending     <= rst_n & restore_valid;
+                    restore_pending_row <= restore_row;
+                end
+
+                // Capture every N3 lane for the table write in the next cycle
+                always @(posedge clk) begin
+                    capture_lanes   <= n3_in;
+                    capture_restore <= rst_n & restore_pending;
+                    capture_row     <= restore_pending_row;
+                end
+            end
+
+            assign valid_q[STAGE+1]               = valid_r;
+            assign result_q[33*STAGE+33 +: 33]    = result_r;
+            assign fields_q[56*STAGE+56 +: 56]    = fields_r;
+        end
+    endgenerate
+
+    // Drive the own lane of each network
+    assign n0_out = result_q[98:66];
+    assign n1_out = result_q[131:99];
+    assign n2_out = result_q[164:132];
+    assign n3_out = result_q[197:165];
+
+    // Register the slot's outcome
+    wire        leave_valid  = keep & valid_q[5];
+    wire        leave_folded = leave_valid & result_q[197];
+    wire [55:0] leave_fields = fields_q[335:280];
+
+    always @(posedge clk) begin
+        out_valid   <= leave_valid;
+        out_folded  <= leave_folded;
+        out_value   <= {32{leave_folded}} & result_q[196:165];
+        out_rd      <= leave_fields[55:51];
+        out_rs1     <= leave_fields[50:46];
+        out_rs2     <= leave_fields[45:41];
+        out_use_rs1 <= leave_fields[40];
+        out_use_rs2 <= leave_fields[39];
+        out_write   <= leave_fields[38];
+        out_class   <= leave_fields[37:34];
+        out_branch  <= leave_fields[33];
+        out_trap    <= leave_fields[32];
+        out_imm     <= leave_fields[31:0];
+    end
+
+endmodule
