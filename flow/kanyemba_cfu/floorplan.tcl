@@ -1,0 +1,342 @@
+# Top floorplan
+
+source [file join [file dirname [info script]] load.tcl]
+
+read_libraries
+read_layouts
+read_verilog $::env(TOP_NETLIST)
+link_design kanyemba_cfu
+read_constraints
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Convert microns to database units
+proc um {value} {
+    global dbu
+    return [expr {round($value * $dbu)}]
+}
+
+# Measure the tile
+set tile_master [[ord::get_db] findMaster cfu_tile]
+if {$tile_master eq "NULL"} {
+    error "floorplan: no cfu_tile abstract in $::env(TILE_LEF)"
+}
+set tile_width [expr {[$tile_master getWidth] / double($dbu)}]
+set tile_height [expr {[$tile_master getHeight] / double($dbu)}]
+puts [format "floorplan: tile %.3f x %.3f um from %s" $tile_width $tile_height $::env(TILE_LEF)]
+
+# Measure the corridor from the tile's inner M6 pins, the inner edge being west in the tile's own orientation
+set corridor 0.0
+foreach mterm [$tile_master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach mpin [$mterm getMPins] {
+        foreach geometry [$mpin getGeometry] {
+            if {[[$geometry getTechLayer] getName] eq "M6" && [$geometry xMin] > 0 && [$geometry xMax] < [$tile_master getWidth]} {
+                set corridor [expr {max($corridor, [$geometry xMax] / double($dbu))}]
+            }
+        }
+    }
+}
+set corridor [expr {ceil(($corridor + 1.0) / 0.064) * 0.064}]
+puts [format "floorplan: corridor %.3f um from the tile's inner M6 pins" $corridor]
+
+# Find the tiles by master and number them by slot
+set tiles {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "cfu_tile"} {
+        continue
+    }
+    if {![regexp {u_tile_(\d+)$} [$inst getName] -> slot]} {
+        error "floorplan: tile [$inst getName] has no slot number in its name"
+    }
+    dict set tiles $slot $inst
+}
+if {[lsort -integer [dict keys $tiles]] ne {0 1 2 3 4 5 6 7}} {
+    error "floorplan: expected tiles u_tile_0 to u_tile_7, found [dict size $tiles]"
+}
+
+# Channel widths from the track counts
+set west_strip $::env(STRIP_WEST_UM)
+set east_strip $::env(STRIP_EAST_UM)
+set south_strip $::env(STRIP_SOUTH_UM)
+set north_margin $::env(NORTH_MARGIN_UM)
+set spine $::env(SPINE_UM)
+set gap $::env(GAP_UM)
+foreach {name width} [list spine $spine gap $gap west $west_strip east $east_strip south $south_strip] {
+    if {$width > 12.0} {
+        error "floorplan: $name channel of $width um is over the 12 um limit"
+    }
+}
+
+# Derive the outline on the site grid
+set site_width 0.054
+set row_height 0.270
+set die_width [expr {$west_strip + 2 * $tile_width + $spine + $east_strip}]
+set die_height [expr {$south_strip + 4 * $tile_height + 2 * $gap + $north_margin}]
+set die_width [expr {ceil($die_width / $site_width) * $site_width}]
+set die_height [expr {ceil($die_height / $row_height) * $row_height}]
+
+# Keep the rows one row height inside the die, so that the outer rails are not cut by its edge
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list 0 $row_height $die_width [expr {$die_height - $row_height}]] -site asap7sc7p5t
+source $platform_dir/openRoad/make_tracks.tcl
+puts [format "floorplan: die %.3f x %.3f um, aspect %.2f" $die_width $die_height [expr {$die_width / $die_height}]]
+
+# Column and row origins
+set column_x [list $west_strip [expr {$west_strip + $tile_width + $spine}]]
+set row_y [list $south_strip]
+lappend row_y [expr {[lindex $row_y 0] + $tile_height + $gap}]
+lappend row_y [expr {[lindex $row_y 1] + $tile_height}]
+lappend row_y [expr {[lindex $row_y 2] + $tile_height + $gap}]
+
+# Mirror the west column about the vertical axis and the upper row of each pair about the horizontal axis
+set orientations {{MY R0} {R180 MX} {MY R0} {R180 MX}}
+
+# Score each slot order by the length of the slot's own nets to its edge ports
+proc slot_cost {order} {
+    global column_x row_y tile_width tile_height die_height west_strip east_strip die_width
+    set cost 0.0
+    foreach slot {0 1 2 3 4 5 6 7} {
+        lassign [lindex $order $slot] column row
+        set facing_y [expr {[lindex $row_y $row] + ($row % 2 ? 0.0 : $tile_height)}]
+        set port_y [expr {($slot + 0.5) * $die_height / 8.0}]
+        set middle_x [expr {[lindex $column_x $column] + $tile_width / 2.0}]
+        set west_run [expr {abs($middle_x - $west_strip / 2.0) + abs($facing_y - $port_y)}]
+        set east_run [expr {abs($die_width - $east_strip / 2.0 - $middle_x) + abs($facing_y - $port_y)}]
+        set south_run [expr {$facing_y + abs($middle_x - $die_width / 2.0)}]
+        set cost [expr {$cost + 34 * $west_run + 90 * $east_run + 33 * $south_run}]
+    }
+    return $cost
+}
+
+# Candidate slot orders, as column and row of each slot
+set candidates [dict create \
+    rows_west_first {{0 0} {1 0} {0 1} {1 1} {0 2} {1 2} {0 3} {1 3}} \
+    rows_east_first {{1 0} {0 0} {1 1} {0 1} {1 2} {0 2} {1 3} {0 3}} \
+    columns_west_first {{0 0} {0 1} {0 2} {0 3} {1 0} {1 1} {1 2} {1 3}} \
+    rows_folded {{0 0} {1 0} {1 1} {0 1} {0 2} {1 2} {1 3} {0 3}}]
+set best ""
+dict for {name order} $candidates {
+    set cost [slot_cost $order]
+    puts [format "floorplan: slot order %-20s %10.0f net-um" $name $cost]
+    if {$best eq "" || $cost < 0.995 * $best_cost} {
+        set best $name
+        set best_cost $cost
+    }
+}
+set slot_order [dict get $candidates $best]
+puts "floorplan: chose slot order $best"
+
+# Track origin and step of a layer along one axis, in database units
+proc track_pattern {layer_name axis} {
+    set block [ord::get_db_block]
+    set layer [[[ord::get_db] getTech] findLayer $layer_name]
+    set grid [$block findTrackGrid $layer]
+    if {$axis eq "x"} {
+        lassign [$grid getGridPatternX 0] origin count step
+    } else {
+        lassign [$grid getGridPatternY 0] origin count step
+    }
+    return [list $origin $step]
+}
+
+# Shift a tile by under 0.192 um so that its corridor pins, or else its edge pins, sit on the top's tracks
+proc align_tile {inst} {
+    set rules {corridor {} edge {}}
+    set outline [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set box [$iterm getBBox]
+        set layer [[[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer] getName]
+        set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set inner [expr {[$box xMin] > [$outline xMin] + 1000 && [$box xMax] < [$outline xMax] - 1000}]
+        if {$layer eq "M6" && $inner} {
+            set checks [list corridor x M7 $centre_x corridor y M6 $centre_y]
+        } elseif {$layer eq "M4"} {
+            set checks [list edge y M4 $centre_y]
+        } elseif {$layer eq "M5"} {
+            set checks [list edge x M5 $centre_x]
+        } else {
+            set checks {}
+        }
+        foreach {kind axis track centre} $checks {
+            if {![dict exists $rules $kind $axis]} {
+                dict set rules $kind $axis [list $track $centre]
+            }
+        }
+    }
+    set kind [expr {[dict size [dict get $rules corridor]] ? "corridor" : "edge"}]
+    set shift {}
+    foreach axis {x y} {
+        set delta 0
+        if {[dict exists $rules $kind $axis]} {
+            lassign [dict get $rules $kind $axis] track centre
+            lassign [track_pattern $track $axis] origin step
+            set delta [expr {($origin - $centre) % $step}]
+        }
+        lappend shift $delta
+    }
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + [lindex $shift 0]}] [expr {$y + [lindex $shift 1]}]
+    return $shift
+}
+
+# Count a tile's pins that miss the top's tracks
+proc off_track_pins {inst} {
+    set missed {edge 0 corridor 0}
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set box [$iterm getBBox]
+        set layer [[[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer] getName]
+        set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set inner [expr {[$box xMin] > [[$inst getBBox] xMin] + 1000 && [$box xMax] < [[$inst getBBox] xMax] - 1000}]
+        switch -- $layer {
+            M4 { set checks [list [list y M4 $centre_y edge]] }
+            M5 { set checks [list [list x M5 $centre_x edge]] }
+            M6 { set checks [expr {$inner ? [list [list y M6 $centre_y corridor] [list bar M7 $box corridor]] : [list [list y M6 $centre_y edge]]}] }
+            default { set checks {} }
+        }
+        foreach check $checks {
+            lassign $check axis track centre kind
+            if {$axis eq "bar"} {
+                # A corridor bar must hold a whole M7 trunk width over one track
+                lassign [track_pattern $track x] origin step
+                set first [expr {$origin + (([$centre xMin] + 16 - $origin + $step - 1) / $step) * $step}]
+                set fits [expr {$first + 16 <= [$centre xMax]}]
+            } else {
+                lassign [track_pattern $track $axis] origin step
+                set fits [expr {($centre - $origin) % $step == 0}]
+            }
+            if {!$fits} {
+                dict incr missed $kind
+                break
+            }
+        }
+    }
+    return $missed
+}
+
+# Place the tiles row by row, each row starting above the aligned row below it
+set row_start [um $south_strip]
+foreach row {0 1 2 3} {
+    set row_top $row_start
+    foreach slot {0 1 2 3 4 5 6 7} {
+        lassign [lindex $slot_order $slot] column tile_row
+        if {$tile_row != $row} {
+            continue
+        }
+        set inst [dict get $tiles $slot]
+        $inst setOrient [lindex $orientations $row $column]
+        $inst setLocation [um [lindex $column_x $column]] $row_start
+        dict set shifts $slot [align_tile $inst]
+        set row_top [expr {max($row_top, [[$inst getBBox] yMax])}]
+    }
+    set row_start [expr {$row_top + ($row % 2 == 0 ? [um $gap] : 0)}]
+}
+
+# Check each tile's corridor pins against the tracks
+foreach slot {0 1 2 3 4 5 6 7} {
+    lassign [lindex $slot_order $slot] column row
+    set inst [dict get $tiles $slot]
+    set shift [dict get $shifts $slot]
+    $inst setPlacementStatus FIRM
+    set missed [off_track_pins $inst]
+    if {[dict get $missed corridor] > 0} {
+        error "floorplan: [dict get $missed corridor] corridor pins of [$inst getName] miss the M7 or M6 tracks"
+    }
+    set box [$inst getBBox]
+    puts [format "floorplan: %s slot %d at (%.3f, %.3f) %s, column %d row %d, shifted %s nm, %d edge pins off track" \
+        [$inst getName] $slot [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [$inst getOrient] $column $row $shift [dict get $missed edge]]
+}
+
+# Check the tiles lie inside the die, apart and on the manufacturing grid
+set die [$block getDieArea]
+set boxes {}
+dict for {slot inst} $tiles {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+        error "floorplan: [$inst getName] leaves the die"
+    }
+    foreach other $boxes {
+        lassign $other name x0 y0 x1 y1
+        if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+            error "floorplan: [$inst getName] overlaps $name"
+        }
+    }
+    lappend boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+puts "floorplan: 8 tiles inside the die with no overlap"
+
+# Channel boxes from the placed tiles
+set edges {}
+dict for {slot inst} $tiles {
+    lassign [lindex $slot_order $slot] column row
+    set box [$inst getBBox]
+    dict lappend edges column_$column [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]
+    dict lappend edges row_$row [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]
+}
+proc edge {name side} {
+    global edges
+    set values [lsort -real [dict get $edges $name]]
+    return [expr {$side eq "low" ? [lindex $values 0] : [lindex $values end]}]
+}
+set spine_x0 [edge column_0 high]
+set spine_x1 [edge column_1 low]
+set inner_top [edge row_3 high]
+set channels [list \
+    spine [list $spine_x0 [edge row_0 low] $spine_x1 $inner_top] \
+    gap_low [list $west_strip [edge row_0 high] [expr {$die_width - $east_strip}] [edge row_1 low]] \
+    gap_high [list $west_strip [edge row_2 high] [expr {$die_width - $east_strip}] [edge row_3 low]] \
+    north [list $west_strip $inner_top [expr {$die_width - $east_strip}] $die_height] \
+    corridor_west [list [expr {$spine_x0 - $corridor}] [edge row_0 low] $spine_x0 $inner_top] \
+    corridor_east [list $spine_x1 [edge row_0 low] [expr {$spine_x1 + $corridor}] $inner_top]]
+
+# Keep rows only in the strips, so that no cell or tap lands in the spine, a gap or the north margin
+set west_end [um $west_strip]
+set east_start [um [expr {$die_width - $east_strip}]]
+set split 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= [um $south_strip]} {
+        continue
+    }
+    set name [$row getName]
+    set site [$row getSite]
+    lassign [$row getOrigin] x y
+    set orient [$row getOrient]
+    set pitch [$site getWidth]
+    set sites [$row getSiteCount]
+    set west_sites [expr {($west_end - $x) / $pitch}]
+    set east_first [expr {($east_start - $x + $pitch - 1) / $pitch}]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL $west_sites $pitch
+    odb::dbRow_create $block ${name}_east $site [expr {$x + $east_first * $pitch}] $y $orient HORIZONTAL [expr {$sites - $east_first}] $pitch
+    incr split
+}
+puts "floorplan: $split rows cut back to the west and east strips"
+
+# Record the channel geometry for the later stages and the track count
+set geometry [open $build_dir/floorplan.tsv w]
+puts $geometry "item\tx0_um\ty0_um\tx1_um\ty1_um"
+puts $geometry "die\t0\t0\t$die_width\t$die_height"
+dict for {name box} $channels {
+    puts $geometry "$name\t[join $box \t]"
+}
+puts $geometry "west_strip\t0\t$south_strip\t$west_strip\t$die_height"
+puts $geometry "east_strip\t[expr {$die_width - $east_strip}]\t$south_strip\t$die_width\t$die_height"
+puts $geometry "south_strip\t0\t0\t$die_width\t$south_strip"
+close $geometry
+
+write_db $build_dir/2_1_floorplan.odb
+puts "floorplan: wrote $build_dir/2_1_floorplan.odb"

@@ -1,0 +1,135 @@
+# Kanyemba-CFU top flow
+
+TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_FLOW := $(TOP_ROOT)/flow/kanyemba_cfu
+TOP_BUILD := $(TOP_ROOT)/build/kanyemba_cfu
+TOP_STAMPS := $(TOP_BUILD)/stamps
+TOP_THREADS ?= 4
+
+# Sources: the top's own modules and the tile's port list, and the placeholder abstract until the tile's own exists
+ifndef TOP_RTL
+TOP_RTL := $(shell python3 $(TOP_ROOT)/scripts/top_sources.py --rtl $(TOP_ROOT)/rtl --stub $(TOP_BUILD)/tile_ports/cfu_tile.v)
+endif
+TOP_SDC ?= $(TOP_ROOT)/constraints/kanyemba_cfu_func.sdc
+TOP_SHIFT_SDC ?= $(TOP_ROOT)/constraints/kanyemba_cfu_shift.sdc
+TILE_LEF ?= $(firstword $(wildcard $(TOP_ROOT)/build/cfu_tile/cfu_tile.lef) $(TOP_BUILD)/stub/cfu_tile.lef)
+TILE_LIB ?= $(firstword $(wildcard $(TOP_ROOT)/build/cfu_tile/cfu_tile_slow.lib $(TOP_ROOT)/build/cfu_tile/views/cfu_tile_SS.lib))
+
+# Channels in um, sized from the track counts
+STRIP_WEST_UM ?= 8
+STRIP_EAST_UM ?= 8
+STRIP_SOUTH_UM ?= 12
+NORTH_MARGIN_UM ?= 2
+SPINE_UM ?= 12
+GAP_UM ?= 10
+
+# Cells expected in each strip, checked after placement
+STRIP_WEST_CELLS ?= u_group_input.*
+STRIP_EAST_CELLS ?= u_dispatch_output.* u_csr_registers.*
+STRIP_SOUTH_CELLS ?= u_retire_table.* u_recovery.* u_csr_port.*
+
+# Tools
+TOP_ORFS := $(TOP_BUILD)/orfs
+TOP_NETLIST := $(TOP_ORFS)/results/asap7/kanyemba_cfu/base/1_2_yosys.v
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+TOP_OPENROAD = openroad -exit -no_init -threads $(TOP_THREADS)
+
+export FLOW_HOME
+export TOP_FLOW TOP_BUILD TOP_NETLIST TOP_SDC TILE_LEF TILE_LIB
+export STRIP_WEST_UM STRIP_EAST_UM STRIP_SOUTH_UM NORTH_MARGIN_UM SPINE_UM GAP_UM
+export STRIP_WEST_CELLS STRIP_EAST_CELLS STRIP_SOUTH_CELLS
+export THREADS := $(TOP_THREADS)
+
+top_stamp = $(addprefix $(TOP_STAMPS),$(addsuffix .md5,$(abspath $(1))))
+TOP_SETTINGS := $(TOP_STAMPS)/settings.md5
+TOP_COMMON := $(call top_stamp,$(TOP_FLOW)/load.tcl $(TOP_SDC)) $(TOP_SETTINGS)
+
+.PHONY: top-synth top-floorplan top-pins top-taps top-pdn top-place top-timing top-tracks top-picture top-clean top-force
+
+# Refresh a stamp only when its file's content changes
+$(TOP_STAMPS)/%.md5: top-force
+	@mkdir -p $(@D)
+	@md5sum /$* > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: /$* changed"; fi
+
+# Refresh the settings stamp only when a channel width, a strip cell pattern, a view or the source list changes
+$(TOP_SETTINGS): top-force
+	@mkdir -p $(@D)
+	@echo "$(STRIP_WEST_UM) $(STRIP_EAST_UM) $(STRIP_SOUTH_UM) $(NORTH_MARGIN_UM) $(SPINE_UM) $(GAP_UM)" > $@.new
+	@echo "$(STRIP_WEST_CELLS) | $(STRIP_EAST_CELLS) | $(STRIP_SOUTH_CELLS) | $(TILE_LEF) | $(TILE_LIB) | $(TOP_RTL)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: settings changed"; fi
+
+top-force: ;
+
+# Synthesis through ORFS
+$(TOP_BUILD)/synth.done: $(call top_stamp,$(TOP_RTL) $(TOP_SDC) $(TOP_FLOW)/config.mk)
+	@mkdir -p $(TOP_BUILD)/logs
+	@echo "top-synth: synthesizing $(words $(TOP_RTL)) files"
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_ORFS) \
+		TOP_RTL="$(TOP_RTL)" TILE_LEF=$(TILE_LEF) TILE_LIB="$(TILE_LIB)" \
+		DONT_USE_CELLS="$(TOP_DONT_USE)" NUM_CORES=$(TOP_THREADS) clean_synth synth \
+		> $(TOP_BUILD)/logs/1_synth.log 2>&1 || (tail -20 $(TOP_BUILD)/logs/1_synth.log; exit 1)
+	@grep -A2 "Chip area for module" $(TOP_ORFS)/reports/asap7/kanyemba_cfu/base/synth_stat.txt
+	cp $(TOP_NETLIST) $(TOP_BUILD)/1_synth.v
+	@touch $@
+
+top-synth: $(TOP_BUILD)/synth.done
+
+# Placeholder tile abstract of the planned size, for work before the tile's own
+$(TOP_BUILD)/stub/cfu_tile.lef: $(call top_stamp,$(TOP_ROOT)/scripts/top_placeholder_lef.py)
+	@mkdir -p $(@D)
+	python3 $(TOP_ROOT)/scripts/top_placeholder_lef.py --output $@
+
+$(call top_stamp,$(TOP_BUILD)/stub/cfu_tile.lef): | $(TOP_BUILD)/stub/cfu_tile.lef
+
+# Floorplan: outline, tiles and channels
+$(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/synth.done $(call top_stamp,$(TOP_FLOW)/floorplan.tcl $(TILE_LEF)) $(TOP_COMMON)
+	cd $(TOP_BUILD) && $(TOP_OPENROAD) -log logs/2_1_floorplan.log $(TOP_FLOW)/floorplan.tcl
+
+top-floorplan: $(TOP_BUILD)/2_floorplan.odb
+
+# Pins by interface side
+$(TOP_BUILD)/2_2_pins.odb: $(TOP_BUILD)/2_1_floorplan.odb $(call top_stamp,$(TOP_FLOW)/pins.tcl) $(TOP_COMMON)
+	cd $(TOP_BUILD) && $(TOP_OPENROAD) -log logs/2_2_pins.log $(TOP_FLOW)/pins.tcl
+
+top-pins: $(TOP_BUILD)/2_2_pins.odb
+
+# Taps and end caps
+$(TOP_BUILD)/2_3_taps.odb: $(TOP_BUILD)/2_2_pins.odb $(call top_stamp,$(TOP_FLOW)/taps.tcl) $(TOP_COMMON)
+	cd $(TOP_BUILD) && $(TOP_OPENROAD) -log logs/2_3_taps.log $(TOP_FLOW)/taps.tcl
+
+top-taps: $(TOP_BUILD)/2_3_taps.odb
+
+# Power grid from M1 to M9 and the bump feed points
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/2_3_taps.odb $(call top_stamp,$(TOP_FLOW)/pdn.tcl) $(TOP_COMMON)
+	cd $(TOP_BUILD) && $(TOP_OPENROAD) -log logs/2_4_pdn.log $(TOP_FLOW)/pdn.tcl
+
+top-pdn: $(TOP_BUILD)/2_floorplan.odb
+
+# Standard-cell placement and the placed timing at SS
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_floorplan.odb $(call top_stamp,$(TOP_FLOW)/place.tcl $(TILE_LIB)) $(TOP_COMMON)
+	cd $(TOP_BUILD) && $(TOP_OPENROAD) -log logs/3_place.log $(TOP_FLOW)/place.tcl
+
+top-place: $(TOP_BUILD)/3_place.odb
+
+# Placed timing by path class
+$(TOP_BUILD)/reports/timing_classes.txt: $(TOP_BUILD)/3_place.odb $(call top_stamp,$(TOP_ROOT)/scripts/top_timing_groups.tcl)
+	cd $(TOP_BUILD) && $(TOP_OPENROAD) -log logs/timing_classes.log $(TOP_ROOT)/scripts/top_timing_groups.tcl
+	grep -A7 "^class" $(TOP_BUILD)/logs/timing_classes.log > $@
+
+top-timing: $(TOP_BUILD)/reports/timing_classes.txt
+
+# Track supply and demand of the channels
+$(TOP_BUILD)/track_count.tsv: $(TOP_BUILD)/3_place.odb $(call top_stamp,$(TOP_ROOT)/scripts/track_count.tcl)
+	cd $(TOP_BUILD) && TRACK_DATABASE=$< TRACK_TABLE=$@ $(TOP_OPENROAD) -log logs/track_count.log $(TOP_ROOT)/scripts/track_count.tcl
+
+top-tracks: $(TOP_BUILD)/track_count.tsv
+
+# Placement picture
+$(TOP_BUILD)/3_place.png: $(TOP_BUILD)/3_place.odb $(call top_stamp,$(TOP_ROOT)/scripts/top_picture.tcl)
+	cd $(TOP_BUILD) && PICTURE_DATABASE=$< PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp openroad -exit -no_init -gui -threads $(TOP_THREADS) $(TOP_ROOT)/scripts/top_picture.tcl
+
+top-picture: $(TOP_BUILD)/3_place.png
+
+top-clean:
+	rm -rf $(TOP_BUILD)/orfs $(TOP_BUILD)/*.odb $(TOP_BUILD)/synth.done $(TOP_STAMPS)
