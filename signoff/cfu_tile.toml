@@ -16,6 +16,94 @@ sdc = ["constraints/cfu_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/cfu_tile_shift.sdc"]
 
+# Port budgets from the top's pipeline, derived in the specification, section Slot tile budgets
+
+[[timing.port]]
+name = "grp_*"
+modes = ["func"]
+input_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = "slot_id*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "slot_*"
+modes = ["func"]
+input_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = "n*_in*"
+modes = ["func"]
+input_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = "restore_*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "flush"
+modes = ["func"]
+input_ns = [0.0, 0.30]
+
+[[timing.port]]
+name = "fold_enable*"
+modes = ["func"]
+input_ns = [0.0, 0.30]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = "scan_enable"
+modes = ["func"]
+input_ns = [0.0, 0.30]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.30]
+
+[[timing.port]]
+name = "n*_out*"
+modes = ["func"]
+output_ns = [0.0, 0.85]
+
+[[timing.port]]
+name = "out_*"
+modes = ["func"]
+output_ns = [0.0, 0.85]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.85]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 # Scan added in the flow
 [[inserted]]
 hold = { scan_enable = 0 }

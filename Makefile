@@ -1,0 +1,33 @@
+# Kanyemba-CFU build
+
+SHELL := /bin/bash
+export TMPDIR ?= /tmp
+THREADS ?= 8
+
+.PHONY: all test bench mutants model-test check-floorplan signoff signoff-tile signoff-top views clean
+
+all: views
+
+# Landing checks, the README's test command
+test:
+	bash tests/ci.sh
+
+# Testbench on the RTL through the sign-off tool
+bench:
+	signoff run signoff/kanyemba_cfu.toml --only lock,design,bench -j $(THREADS) --out build/signoff_bench
+
+mutants:
+	signoff run signoff/kanyemba_cfu.toml --only bench,mutants -j $(THREADS) --out build/signoff_mutants
+
+# Reference model at every window depth
+model-test:
+	mkdir -p build/model_test
+	verilator --binary --timing -j $(THREADS) -Wno-fatal --Mdir build/model_test/obj \
+	    --top-module cfu_model_depth_test tests/cases/cfu_model_depth_test.sv > build/model_test/build.log 2>&1
+	build/model_test/obj/Vcfu_model_depth_test | tee build/model_test/run.log
+	grep -q "MODEL DEPTH TEST PASS" build/model_test/run.log
+
+# Per-level flows
+-include flow/cfu_tile/rules.mk
+-include flow/kanyemba_cfu/rules.mk
+-include flow/check.mk

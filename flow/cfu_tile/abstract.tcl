@@ -1,0 +1,28 @@
+# Slot tile abstract and timing view
+
+set tile_corners $::env(TILE_CORNER)
+source flow/cfu_tile/setup.tcl
+read_db $tile_build/$::env(TILE_STAGE).odb
+
+# Time the view without the port drivers, which write_timing_model would count into every arc
+set view_sdc $tile_build/views/cfu_tile_func_view.sdc
+file mkdir [file dirname $view_sdc]
+set source_channel [open constraints/cfu_tile_func.sdc]
+set view_channel [open $view_sdc w]
+foreach line [split [read $source_channel] "\n"] {
+    if {[string match "set_driving_cell *" [string trim $line]]} continue
+    puts $view_channel $line
+}
+close $source_channel
+close $view_channel
+set tile_sdc $view_sdc
+source flow/cfu_tile/design_setup.tcl
+estimate_parasitics -placement
+
+# Write the Liberty view of this corner, then the abstract once
+write_timing_model -library_name cfu_tile_$::env(TILE_CORNER) $tile_build/views/cfu_tile_$::env(TILE_CORNER).lib
+puts "abstract: wrote $tile_build/views/cfu_tile_$::env(TILE_CORNER).lib"
+if {$::env(TILE_CORNER) eq "SS"} {
+    write_abstract_lef $tile_build/cfu_tile_raw.lef
+    exec $::env(PYTHON_EXE) scripts/tile_lef_obs.py $tile_build/cfu_tile_raw.lef $tile_build/cfu_tile.lef >@ stdout
+}
