@@ -9,6 +9,7 @@
     "rtl/cfu_known_table.v",
     "rtl/cfu_level_stage.v",
     "rtl/cfu_lookup.v",
+    "rtl/cfu_pick_select.v",
     "rtl/cfu_prefix_adder.v",
     "rtl/cfu_recovery.v",
     "rtl/cfu_rename_alu.v",
@@ -17,6 +18,7 @@
     "rtl/cfu_retire_table.v",
     "rtl/cfu_sync.v",
     "rtl/cfu_tile.v",
+    "rtl/cfu_writer_map.v",
     "rtl/kanyemba_cfu.v"
   ],
   "inc": [],

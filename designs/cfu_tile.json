@@ -5,9 +5,11 @@
     "rtl/cfu_known_table.v",
     "rtl/cfu_level_stage.v",
     "rtl/cfu_lookup.v",
+    "rtl/cfu_pick_select.v",
     "rtl/cfu_prefix_adder.v",
     "rtl/cfu_rename_alu.v",
-    "rtl/cfu_tile.v"
+    "rtl/cfu_tile.v",
+    "rtl/cfu_writer_map.v"
   ],
   "inc": [],
   "clocks": [

@@ -1,11 +1,10 @@
 // Rename-group lookup
 
 module cfu_lookup #(
-    parameter WINDOW_DEPTH = 2
+    parameter WINDOW_DEPTH = 1
 ) (
     input  wire [2:0]                  slot_id,
     input  wire [3:0]                  fold_enable,
-    input  wire                        table_excluded,
     input  wire [7:0]                  grp_valid,
     input  wire [39:0]                 grp_rd,
     input  wire [39:0]                 grp_rs1,
@@ -15,10 +14,15 @@ module cfu_lookup #(
     input  wire [7:0]                  grp_write,
     input  wire [31:0]                 grp_class,
     input  wire [31:0]                 slot_imm,
-    input  wire [47:0]                 hist_writer,
-    input  wire [239:0]                hist_rd,
-    input  wire [47:0]                 hist_cand,
-    input  wire [16*WINDOW_DEPTH-1:0]  hist_level,
+    input  wire [31:0]                 map_valid,
+    input  wire [31:0]                 map_excluded,
+    input  wire [95:0]                 map_ge,
+    input  wire [31:0]                 map_forward,
+    input  wire [63:0]                 map_plan_level,
+    input  wire [63:0]                 map_plan_net,
+    input  wire [95:0]                 map_slot,
+    input  wire [31:0]                 map_from_n3,
+    input  wire [31:0]                 map_from_capture,
     input  wire [263:0]                n3_in,
     input  wire [263:0]                capture_lanes,
     input  wire [32:0]                 table_entry_a,
@@ -29,7 +33,11 @@ module cfu_lookup #(
     output wire                        own_cand,
     output wire [1:0]                  own_level,
     output wire [40:0]                 own_operand_a,
-    output wire [40:0]                 own_operand_b
+    output wire [40:0]                 own_operand_b,
+    output wire                        own_take_a,
+    output wire                        own_take_b,
+    output wire [8*WINDOW_DEPTH-1:0]   own_select_a,
+    output wire [8*WINDOW_DEPTH-1:0]   own_select_b
 );
 
     // Decode the group's writers, classes and sources
@@ -57,21 +65,14 @@ module cfu_lookup #(
 
     assign group_writer = writer;
 
-    // Search the group, then the window, for each source's youngest writer
+    // Search the earlier slots of the group for each source's youngest writer
     reg [127:0] group_match;
     reg [127:0] group_select;
     reg [15:0]  has_group;
-    reg [767:0] window_match;
-    reg [95:0]  distance_match;
-    reg [767:0] window_select;
-    reg [15:0]  table_select;
     reg         younger;
-    reg         nearer;
     integer     src;
     integer     j;
     integer     k;
-    integer     d;
-    integer     e;
 
     always @* begin
         for (src = 0; src < 16; src = src + 1) begin
@@ -84,71 +85,37 @@ module cfu_lookup #(
                 group_select[8*src+j] = group_match[8*src+j] & ~younger;
             end
             has_group[src] = |group_match[8*src +: 8];
-
-            for (e = 0; e < 48; e = e + 1)
-                window_match[48*src+e] = source_used[src] & hist_writer[e] & (hist_rd[5*e +: 5] == source_rs[5*src +: 5]);
-            for (d = 0; d < 6; d = d + 1)
-                distance_match[6*src+d] = |window_match[48*src+8*d +: 8];
-            nearer = has_group[src];
-            for (d = 0; d < 6; d = d + 1) begin
-                for (j = 0; j < 8; j = j + 1) begin
-                    younger = 1'b0;
-                    for (k = j + 1; k < 8; k = k + 1)
-                        younger = younger | window_match[48*src+8*d+k];
-                    window_select[48*src+8*d+j] = window_match[48*src+8*d+j] & ~younger & ~nearer;
-                end
-                nearer = nearer | distance_match[6*src+d];
-            end
-            table_select[src] = source_used[src] & ~nearer;
         end
     end
 
-    // Grade each window entry by distance, candidate bit and level
-    wire [95:0] level_padded = {{(96-16*WINDOW_DEPTH){1'b0}}, hist_level};
-    reg  [47:0]  entry_forward;
-    reg  [47:0]  entry_excluded;
-    reg  [143:0] entry_ge;
-    reg  [335:0] entry_plan;
-    reg  [1:0]   writer_level;
-    reg  [1:0]   plan_level;
-    reg  [1:0]   plan_net;
-    integer      entry;
-    integer      distance;
-    integer      bound;
+    // Read each source's window writer from the map, in parallel with the group search
+    wire [31:0] map_ge1 = map_ge[31:0];
+    wire [31:0] map_ge2 = map_ge[63:32];
+    wire [31:0] map_ge3 = map_ge[95:64];
+
+    reg [15:0] window_excluded;
+    reg [47:0] window_ge;
+    integer    source;
+    integer    step;
 
     always @* begin
-        for (entry = 0; entry < 48; entry = entry + 1) begin
-            distance              = entry / 8;
-            writer_level          = level_padded[2*entry +: 2];
-            entry_forward[entry]  = (distance < WINDOW_DEPTH);
-            entry_excluded[entry] = ((distance >= WINDOW_DEPTH) & (distance < 4)) | ~hist_cand[entry];
-            for (bound = 1; bound < 4; bound = bound + 1)
-                entry_ge[48*(bound-1)+entry] = (distance < WINDOW_DEPTH) & ({30'd0, writer_level} >= bound + distance);
-            plan_level = 2'd0;
-            plan_net   = 2'd0;
-            if ({30'd0, writer_level} > distance) begin
-                plan_level = writer_level - distance[1:0];
-                plan_net   = writer_level;
-            end else begin
-                plan_net   = distance[1:0];
-            end
-            entry_plan[7*entry +: 7] = (distance < WINDOW_DEPTH) ? {plan_level, plan_net, entry[2:0]} : 7'd0;
+        for (source = 0; source < 16; source = source + 1) begin
+            window_excluded[source] = map_excluded[source_rs[5*source +: 5]];
+            window_ge[3*source]     = map_ge1[source_rs[5*source +: 5]];
+            window_ge[3*source+1]   = map_ge2[source_rs[5*source +: 5]];
+            window_ge[3*source+2]   = map_ge3[source_rs[5*source +: 5]];
         end
     end
 
     // Bound and exclude each source
     reg [15:0] source_excluded;
     reg [47:0] source_ge;
-    integer    source;
-    integer    step;
 
     always @* begin
         for (source = 0; source < 16; source = source + 1) begin
-            source_excluded[source] = (has_group[source] & ~fold_enable[3])
-                                    | (table_select[source] & table_excluded)
-                                    | (|(window_select[48*source +: 48] & entry_excluded));
+            source_excluded[source] = source_used[source] & (has_group[source] ? ~fold_enable[3] : window_excluded[source]);
             for (step = 0; step < 3; step = step + 1)
-                source_ge[3*source+step] = |(window_select[48*source +: 48] & entry_ge[48*step +: 48]);
+                source_ge[3*source+step] = source_used[source] & ~has_group[source] & window_ge[3*source+step];
         end
     end
 
@@ -192,48 +159,80 @@ module cfu_lookup #(
     assign own_level = group_level[2*slot_id +: 2];
 
     // Plan the own slot's operands
+    wire [4:0] own_rs_a = grp_rs1[5*slot_id +: 5];
+    wire [4:0] own_rs_b = grp_rs2[5*slot_id +: 5];
+
     reg [81:0] own_operands;
+    reg [1:0]  own_window_take;
+    reg [16*WINDOW_DEPTH-1:0] own_window_select;
+    reg [4:0]  own_rs;
     reg [7:0]  own_group;
-    reg [47:0] own_window;
-    reg        own_table;
+    reg        own_in_group;
     reg        own_constant;
+    reg        own_window;
+    reg        own_from_n3;
+    reg        own_from_capture;
+    reg [2:0]  own_slot;
     reg [31:0] constant_value;
     reg [32:0] ready;
+    reg        window_pending;
+    reg [1:0]  window_level;
+    reg [1:0]  window_net;
     reg        pending;
     reg [6:0]  plan;
     integer    q;
     integer    own_src;
     integer    lane;
-    integer    position;
+    integer    net;
 
     always @* begin
+        own_window_take   = 2'd0;
+        own_window_select = {16*WINDOW_DEPTH{1'b0}};
         for (q = 0; q < 2; q = q + 1) begin
             own_src      = 2 * slot_id + q;
+            own_rs       = (q == 0) ? own_rs_a : own_rs_b;
             own_group    = group_select[8*own_src +: 8];
-            own_window   = window_select[48*own_src +: 48];
-            own_table    = table_select[own_src];
+            own_in_group = has_group[own_src];
             own_constant = ~source_used[own_src];
+
+            // Read the map entry of the own source
+            own_window       = map_valid[own_rs];
+            own_from_n3      = map_from_n3[own_rs];
+            own_from_capture = map_from_capture[own_rs];
+            own_slot         = map_slot[3*own_rs +: 3];
+            window_pending   = map_forward[own_rs];
+            window_level     = map_plan_level[2*own_rs +: 2];
+            window_net       = map_plan_net[2*own_rs +: 2];
 
             constant_value = 32'd0;
             if (q == 1 && !grp_use_rs2[slot_id])
                 constant_value = slot_imm;
 
+            // Take a ready value from a constant, the table, N3 or the capture register
             ready = {33{own_constant}} & {1'b1, constant_value};
             if (q == 0)
-                ready = ready | ({33{own_table}} & table_entry_a);
+                ready = ready | ({33{~own_constant & ~own_in_group & ~own_window}} & table_entry_a);
             else
-                ready = ready | ({33{own_table}} & table_entry_b);
+                ready = ready | ({33{~own_constant & ~own_in_group & ~own_window}} & table_entry_b);
             for (lane = 0; lane < 8; lane = lane + 1) begin
-                ready = ready | ({33{own_window[32+lane]}} & n3_in[33*lane +: 33]);
-                ready = ready | ({33{own_window[40+lane]}} & capture_lanes[33*lane +: 33]);
+                ready = ready | ({33{~own_constant & ~own_in_group & own_from_n3 & (own_slot == lane[2:0])}} & n3_in[33*lane +: 33]);
+                ready = ready | ({33{~own_constant & ~own_in_group & own_from_capture & (own_slot == lane[2:0])}} & capture_lanes[33*lane +: 33]);
             end
 
-            pending = (|own_group) | (|(own_window & entry_forward));
-            plan    = 7'd0;
-            for (lane = 0; lane < 8; lane = lane + 1)
-                plan = plan | ({7{own_group[lane]}} & {group_level[2*lane +: 2] + 2'd1, group_level[2*lane +: 2], lane[2:0]});
-            for (position = 0; position < 48; position = position + 1)
-                plan = plan | ({7{own_window[position]}} & entry_plan[7*position +: 7]);
+            // Select the lane of a window writer picked at level 0
+            own_window_take[q] = ~own_constant & ~own_in_group & window_pending & (window_level == 2'd0);
+            for (net = 0; net < WINDOW_DEPTH; net = net + 1)
+                for (lane = 0; lane < 8; lane = lane + 1)
+                    own_window_select[8*WINDOW_DEPTH*q+8*net+lane] = own_window_take[q] & (window_net == net[1:0]) & (own_slot == lane[2:0]);
+
+            // Plan a pending operand as the level and network to pick it from
+            pending = ~own_constant & (own_in_group | window_pending);
+            plan    = {window_level, window_net, own_slot};
+            if (own_in_group) begin
+                plan = 7'd0;
+                for (lane = 0; lane < 8; lane = lane + 1)
+                    plan = plan | ({7{own_group[lane]}} & {group_level[2*lane +: 2] + 2'd1, group_level[2*lane +: 2], lane[2:0]});
+            end
 
             own_operands[41*q +: 41] = {pending, plan, ready};
         end
@@ -241,5 +240,9 @@ module cfu_lookup #(
 
     assign own_operand_a = own_operands[40:0];
     assign own_operand_b = own_operands[81:41];
+    assign own_take_a    = own_window_take[0];
+    assign own_take_b    = own_window_take[1];
+    assign own_select_a  = own_window_select[8*WINDOW_DEPTH-1:0];
+    assign own_select_b  = own_window_select[8*WINDOW_DEPTH +: 8*WINDOW_DEPTH];
 
 endmodule

@@ -41,21 +41,26 @@ module cfu_rename_alu (
         .sum      (sum)
     );
 
-    wire        sum_fits = (sum[32] == sum[31]);
+    wire sum_fits = (sum[32] == sum[31]);
 
-    // Shift the sign-extended operand on 64 bits
-    wire [5:0]  amount     = {operand_b[5] & ~word, operand_b[4:0]};
-    wire [63:0] wide_a     = {{32{sign_a}}, operand_a};
-    wire [63:0] left       = wide_a << amount;
-    wire        left_fits  = (&left[63:31]) | ~(|left[63:31]);
+    // Shift left on 32 bits; a wide amount leaves zero
+    wire [4:0]  amount     = operand_b[4:0];
+    wire        wide       = operand_b[5] & ~word;
+    wire [31:0] left       = {32{~wide}} & (operand_a << amount);
 
-    // Zero the upper word for SRLW so that zeros enter bit 31
-    wire [63:0] right_in   = {is_srlw ? 32'd0 : {32{sign_a}}, operand_a};
-    wire [63:0] shifted    = right_in >> amount;
-    wire [63:0] fill_mask  = ~({64{1'b1}} >> amount);
-    wire        fill       = (is_sra | is_sraw) & sign_a;
-    wire [63:0] right      = shifted | ({64{fill}} & fill_mask);
-    wire        right_fits = (&right[63:31]) | ~(|right[63:31]);
+    // Check that SLL shifts out only copies of the sign, or only zeros past 32
+    wire [31:0] sign_change = operand_a ^ {32{sign_a}};
+    wire [31:0] top_mask    = ~(32'h7fffffff >> amount);
+    wire [31:0] low_mask    = 32'hffffffff >> amount;
+    wire        left_fits   = wide ? ~(|(operand_a & low_mask)) : ~(|(sign_change & top_mask));
+
+    // Shift right with the fill over the vacated bits; a wide amount shifts the sign word
+    wire        fill       = sign_a & (is_sra | is_sraw | (is_srl & ~wide));
+    wire [31:0] right_in   = wide ? {32{sign_a}} : operand_a;
+    wire [31:0] right      = (right_in >> amount) | ({32{fill}} & ~low_mask);
+
+    // SRL of a negative value fits only unshifted or shifted by 33 or more
+    wire        right_fits = ~sign_a | ~(|operand_b[5:0]) | (wide & (|amount));
 
     // Select the result
     wire take_sum   = is_add | is_sub | is_addw | is_subw;
@@ -63,15 +68,16 @@ module cfu_rename_alu (
     wire take_right = is_srl | is_sra | is_srlw | is_sraw;
 
     assign result = ({32{take_sum}} & sum[31:0])
-                  | ({32{take_left}} & left[31:0])
-                  | ({32{take_right}} & right[31:0])
+                  | ({32{take_left}} & left)
+                  | ({32{take_right}} & right)
                   | ({32{is_and}} & (operand_a & operand_b))
                   | ({32{is_or}} & (operand_a | operand_b))
                   | ({32{is_xor}} & (operand_a ^ operand_b));
 
     assign representable = ((is_add | is_sub) & sum_fits)
                          | (is_sll & left_fits)
-                         | ((is_srl | is_sra) & right_fits)
+                         | (is_srl & right_fits)
+                         | is_sra
                          | word
                          | is_and
                          | is_or

@@ -69,11 +69,9 @@ module cfu_tile #(
                                slot_trap,
                                slot_imm};
 
-    // Window history, one group of eight slots per distance
+    // Writers of the last six groups, kept for the table write at distance 6
     reg  [47:0]                 hist_writer;
     reg  [239:0]                hist_rd;
-    reg  [47:0]                 hist_cand;
-    reg  [16*WINDOW_DEPTH-1:0]  hist_level;
 
     // Capture of the N3 lanes, with the restore row that rides along
     reg  [263:0]                capture_lanes;
@@ -82,50 +80,95 @@ module cfu_tile #(
 
     // Lookups left with the table excluded after a recovery
     reg  [2:0]                  exclude_count;
+    reg  [2:0]                  exclude_next;
 
     wire                        table_excluded = |exclude_count;
 
-    // Look up the group
+    // Map each register to its youngest writer in the window
     wire [7:0]  group_writer;
     wire [7:0]  group_cand;
     wire [15:0] group_level;
-    wire        lookup_cand;
-    wire [1:0]  lookup_level;
-    wire [40:0] lookup_operand_a;
-    wire [40:0] lookup_operand_b;
-    wire [32:0] table_entry_a;
-    wire [32:0] table_entry_b;
+    wire [31:0] map_valid;
+    wire [31:0] map_excluded;
+    wire [95:0] map_ge;
+    wire [31:0] map_forward;
+    wire [63:0] map_plan_level;
+    wire [63:0] map_plan_net;
+    wire [95:0] map_slot;
+    wire [31:0] map_from_n3;
+    wire [31:0] map_from_capture;
+
+    cfu_writer_map #(
+        .WINDOW_DEPTH (WINDOW_DEPTH)
+    ) u_map (
+        .clk                 (clk),
+        .keep                (keep),
+        .table_excluded_next (|exclude_next),
+        .write_valid         (group_writer),
+        .write_rd            (grp_rd),
+        .write_cand          (group_cand),
+        .write_level         (group_level),
+        .map_valid           (map_valid),
+        .map_excluded        (map_excluded),
+        .map_ge              (map_ge),
+        .map_forward         (map_forward),
+        .map_plan_level      (map_plan_level),
+        .map_plan_net        (map_plan_net),
+        .map_slot            (map_slot),
+        .map_from_n3         (map_from_n3),
+        .map_from_capture    (map_from_capture)
+    );
+
+    // Look up the group
+    wire                       lookup_cand;
+    wire [1:0]                 lookup_level;
+    wire [40:0]                lookup_operand_a;
+    wire [40:0]                lookup_operand_b;
+    wire                       lookup_take_a;
+    wire                       lookup_take_b;
+    wire [8*WINDOW_DEPTH-1:0]  lookup_select_a;
+    wire [8*WINDOW_DEPTH-1:0]  lookup_select_b;
+    wire [32:0]                table_entry_a;
+    wire [32:0]                table_entry_b;
 
     cfu_lookup #(
         .WINDOW_DEPTH (WINDOW_DEPTH)
     ) u_lookup (
-        .slot_id        (slot_id),
-        .fold_enable    (fold_enable),
-        .table_excluded (table_excluded),
-        .grp_valid      (grp_valid),
-        .grp_rd         (grp_rd),
-        .grp_rs1        (grp_rs1),
-        .grp_rs2        (grp_rs2),
-        .grp_use_rs1    (grp_use_rs1),
-        .grp_use_rs2    (grp_use_rs2),
-        .grp_write      (grp_write),
-        .grp_class      (grp_class),
-        .slot_imm       (slot_imm),
-        .hist_writer    (hist_writer),
-        .hist_rd        (hist_rd),
-        .hist_cand      (hist_cand),
-        .hist_level     (hist_level),
-        .n3_in          (n3_in),
-        .capture_lanes  (capture_lanes),
-        .table_entry_a  (table_entry_a),
-        .table_entry_b  (table_entry_b),
-        .group_writer   (group_writer),
-        .group_cand     (group_cand),
-        .group_level    (group_level),
-        .own_cand       (lookup_cand),
-        .own_level      (lookup_level),
-        .own_operand_a  (lookup_operand_a),
-        .own_operand_b  (lookup_operand_b)
+        .slot_id          (slot_id),
+        .fold_enable      (fold_enable),
+        .grp_valid        (grp_valid),
+        .grp_rd           (grp_rd),
+        .grp_rs1          (grp_rs1),
+        .grp_rs2          (grp_rs2),
+        .grp_use_rs1      (grp_use_rs1),
+        .grp_use_rs2      (grp_use_rs2),
+        .grp_write        (grp_write),
+        .grp_class        (grp_class),
+        .slot_imm         (slot_imm),
+        .map_valid        (map_valid),
+        .map_excluded     (map_excluded),
+        .map_ge           (map_ge),
+        .map_forward      (map_forward),
+        .map_plan_level   (map_plan_level),
+        .map_plan_net     (map_plan_net),
+        .map_slot         (map_slot),
+        .map_from_n3      (map_from_n3),
+        .map_from_capture (map_from_capture),
+        .n3_in            (n3_in),
+        .capture_lanes    (capture_lanes),
+        .table_entry_a    (table_entry_a),
+        .table_entry_b    (table_entry_b),
+        .group_writer     (group_writer),
+        .group_cand       (group_cand),
+        .group_level      (group_level),
+        .own_cand         (lookup_cand),
+        .own_level        (lookup_level),
+        .own_operand_a    (lookup_operand_a),
+        .own_operand_b    (lookup_operand_b),
+        .own_take_a       (lookup_take_a),
+        .own_take_b       (lookup_take_b),
+        .own_select_a     (lookup_select_a),
+        .own_select_b     (lookup_select_b)
     );
 
     // Known-value table, written from the capture register
@@ -149,45 +192,67 @@ module cfu_tile #(
     always @(posedge clk) begin
         hist_writer <= keep ? {hist_writer[39:0], group_writer} : 48'd0;
         hist_rd     <= {hist_rd[199:0], grp_rd};
-        hist_cand   <= {hist_cand[39:0], group_cand};
     end
-
-    generate
-        if (WINDOW_DEPTH > 1) begin : g_hist_level
-            always @(posedge clk)
-                hist_level <= {hist_level[16*WINDOW_DEPTH-17:0], group_level};
-        end else begin : g_hist_level
-            always @(posedge clk)
-                hist_level <= group_level;
-        end
-    endgenerate
 
     // Count the lookups that follow a flush
-    always @(posedge clk) begin
+    always @* begin
         if (!rst_n)
-            exclude_count <= 3'd0;
+            exclude_next = 3'd0;
         else if (flush)
-            exclude_count <= 3'd6;
+            exclude_next = 3'd6;
         else if (table_excluded)
-            exclude_count <= exclude_count - 3'd1;
+            exclude_next = exclude_count - 3'd1;
+        else
+            exclude_next = exclude_count;
     end
 
-    // Stage registers, each vector indexed by stage number
-    wire [5:1]     valid_q;
-    wire [4:1]     cand_q;
-    wire [9:2]     level_q;
-    wire [204:41]  operand_a_q;
-    wire [204:41]  operand_b_q;
-    wire [197:66]  result_q;
-    wire [335:56]  fields_q;
+    always @(posedge clk)
+        exclude_count <= exclude_next;
+
+    // Width of the one-hot pick select at each level, one bit for each lane of each network read
+    function integer select_width;
+        input integer level;
+        begin
+            select_width = 8 * (((level + WINDOW_DEPTH > 4) ? 3 : level + WINDOW_DEPTH - 1) - ((level > 0) ? level - 1 : 0) + 1);
+        end
+    endfunction
+
+    function integer select_base;
+        input integer level;
+        integer below;
+        begin
+            select_base = 0;
+            for (below = 0; below < level; below = below + 1)
+                select_base = select_base + select_width(below);
+        end
+    endfunction
+
+    localparam SELECT_BITS = select_base(4);
+
+    // Stage registers, each vector indexed by stage number, the selects by level
+    wire [5:1]              valid_q;
+    wire [4:1]              cand_q;
+    wire [9:2]              level_q;
+    wire [204:41]           operand_a_q;
+    wire [204:41]           operand_b_q;
+    wire [3:0]              take_a_q;
+    wire [3:0]              take_b_q;
+    wire [SELECT_BITS-1:0]  select_a_q;
+    wire [SELECT_BITS-1:0]  select_b_q;
+    wire [197:66]           result_q;
+    wire [335:56]           fields_q;
 
     // Load R1 from the lookup
-    reg         r1_valid;
-    reg         r1_cand;
-    reg  [1:0]  r1_level;
-    reg  [40:0] r1_operand_a;
-    reg  [40:0] r1_operand_b;
-    reg  [55:0] r1_fields;
+    reg                       r1_valid;
+    reg                       r1_cand;
+    reg  [1:0]                r1_level;
+    reg  [40:0]               r1_operand_a;
+    reg  [40:0]               r1_operand_b;
+    reg                       r1_take_a;
+    reg                       r1_take_b;
+    reg  [8*WINDOW_DEPTH-1:0] r1_select_a;
+    reg  [8*WINDOW_DEPTH-1:0] r1_select_b;
+    reg  [55:0]               r1_fields;
 
     always @(posedge clk) begin
         r1_valid     <= keep & own_valid;
@@ -195,15 +260,23 @@ module cfu_tile #(
         r1_level     <= lookup_level;
         r1_operand_a <= lookup_operand_a;
         r1_operand_b <= lookup_operand_b;
+        r1_take_a    <= lookup_take_a;
+        r1_take_b    <= lookup_take_b;
+        r1_select_a  <= lookup_select_a;
+        r1_select_b  <= lookup_select_b;
         r1_fields    <= own_fields;
     end
 
-    assign valid_q[1]          = r1_valid;
-    assign cand_q[1]           = r1_cand;
-    assign level_q[3:2]        = r1_level;
-    assign operand_a_q[81:41]  = r1_operand_a;
-    assign operand_b_q[81:41]  = r1_operand_b;
-    assign fields_q[111:56]    = r1_fields;
+    assign valid_q[1]                     = r1_valid;
+    assign cand_q[1]                      = r1_cand;
+    assign level_q[3:2]                   = r1_level;
+    assign operand_a_q[81:41]             = r1_operand_a;
+    assign operand_b_q[81:41]             = r1_operand_b;
+    assign take_a_q[0]                    = r1_take_a;
+    assign take_b_q[0]                    = r1_take_b;
+    assign select_a_q[8*WINDOW_DEPTH-1:0] = r1_select_a;
+    assign select_b_q[8*WINDOW_DEPTH-1:0] = r1_select_b;
+    assign fields_q[111:56]               = r1_fields;
 
     wire [1055:0] network_in = {n3_in, n2_in, n1_in, n0_in};
 
@@ -214,6 +287,7 @@ module cfu_tile #(
             localparam FIRST_NET = (level > 0) ? level - 1 : 0;
             localparam LAST_NET  = (level + WINDOW_DEPTH > 4) ? 3 : level + WINDOW_DEPTH - 1;
             localparam NETS      = LAST_NET - FIRST_NET + 1;
+            localparam SELECT_AT = select_base(level);
 
             wire [32:0] result_in;
             wire [40:0] operand_a_next;
@@ -237,6 +311,10 @@ module cfu_tile #(
                 .op_class       (fields_q[56*STAGE+34 +: 4]),
                 .operand_a      (operand_a_q[41*STAGE +: 41]),
                 .operand_b      (operand_b_q[41*STAGE +: 41]),
+                .take_a         (take_a_q[level]),
+                .take_b         (take_b_q[level]),
+                .select_a       (select_a_q[SELECT_AT +: 8*NETS]),
+                .select_b       (select_b_q[SELECT_AT +: 8*NETS]),
                 .result_in      (result_in),
                 .lanes          (network_in[264*FIRST_NET +: 264*NETS]),
                 .operand_a_next (operand_a_next),
@@ -249,26 +327,65 @@ module cfu_tile #(
             reg  [55:0] fields_r;
 
             if (level < 3) begin : g_execute
-                reg         cand_r;
-                reg  [1:0]  level_r;
-                reg  [40:0] operand_a_r;
-                reg  [40:0] operand_b_r;
+                localparam NEXT_AT    = select_base(level + 1);
+                localparam NEXT_WIDTH = select_width(level + 1);
+
+                wire                  take_a_next;
+                wire                  take_b_next;
+                wire [NEXT_WIDTH-1:0] select_a_next;
+                wire [NEXT_WIDTH-1:0] select_b_next;
+
+                // Decode the next level's picks from the registered plans
+                cfu_pick_select #(
+                    .LEVEL        (level + 1),
+                    .WINDOW_DEPTH (WINDOW_DEPTH)
+                ) u_pick_a (
+                    .plan    (operand_a_next[40:33]),
+                    .take    (take_a_next),
+                    .select  (select_a_next)
+                );
+
+                cfu_pick_select #(
+                    .LEVEL        (level + 1),
+                    .WINDOW_DEPTH (WINDOW_DEPTH)
+                ) u_pick_b (
+                    .plan    (operand_b_next[40:33]),
+                    .take    (take_b_next),
+                    .select  (select_b_next)
+                );
+
+                reg                   cand_r;
+                reg  [1:0]            level_r;
+                reg  [40:0]           operand_a_r;
+                reg  [40:0]           operand_b_r;
+                reg                   take_a_r;
+                reg                   take_b_r;
+                reg  [NEXT_WIDTH-1:0] select_a_r;
+                reg  [NEXT_WIDTH-1:0] select_b_r;
 
                 always @(posedge clk) begin
-                    valid_r       <= keep & valid_q[STAGE];
-                    cand_r        <= cand_q[STAGE];
-                    level_r       <= level_q[2*STAGE +: 2];
-                    operand_a_r   <= operand_a_next;
-                    operand_b_r   <= operand_b_next;
-                    result_r[32]  <= keep & result_next[32];
+                    valid_r        <= keep & valid_q[STAGE];
+                    cand_r         <= cand_q[STAGE];
+                    level_r        <= level_q[2*STAGE +: 2];
+                    operand_a_r    <= operand_a_next;
+                    operand_b_r    <= operand_b_next;
+                    take_a_r       <= take_a_next;
+                    take_b_r       <= take_b_next;
+                    select_a_r     <= select_a_next;
+                    select_b_r     <= select_b_next;
+                    result_r[32]   <= keep & result_next[32];
                     result_r[31:0] <= result_next[31:0];
-                    fields_r      <= fields_q[56*STAGE +: 56];
+                    fields_r       <= fields_q[56*STAGE +: 56];
                 end
 
-                assign cand_q[STAGE+1]                = cand_r;
-                assign level_q[2*STAGE+2 +: 2]        = level_r;
-                assign operand_a_q[41*STAGE+41 +: 41] = operand_a_r;
-                assign operand_b_q[41*STAGE+41 +: 41] = operand_b_r;
+                assign cand_q[STAGE+1]                  = cand_r;
+                assign level_q[2*STAGE+2 +: 2]          = level_r;
+                assign operand_a_q[41*STAGE+41 +: 41]   = operand_a_r;
+                assign operand_b_q[41*STAGE+41 +: 41]   = operand_b_r;
+                assign take_a_q[level+1]                = take_a_r;
+                assign take_b_q[level+1]                = take_b_r;
+                assign select_a_q[NEXT_AT +: NEXT_WIDTH]  = select_a_r;
+                assign select_b_q[NEXT_AT +: NEXT_WIDTH]  = select_b_r;
             end else begin : g_restore
                 reg         restore_pending;
                 reg  [1:0]  restore_pending_row;

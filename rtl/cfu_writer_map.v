@@ -1,0 +1,143 @@
+// Youngest-writer map
+
+module cfu_writer_map #(
+    parameter WINDOW_DEPTH = 1
+) (
+    input  wire         clk,
+    input  wire         keep,
+    input  wire         table_excluded_next,
+    input  wire [7:0]   write_valid,
+    input  wire [39:0]  write_rd,
+    input  wire [7:0]   write_cand,
+    input  wire [15:0]  write_level,
+    output wire [31:0]  map_valid,
+    output wire [31:0]  map_excluded,
+    output wire [95:0]  map_ge,
+    output wire [31:0]  map_forward,
+    output wire [63:0]  map_plan_level,
+    output wire [63:0]  map_plan_net,
+    output wire [95:0]  map_slot,
+    output wire [31:0]  map_from_n3,
+    output wire [31:0]  map_from_capture
+);
+
+    // Hold x0 empty, since a source x0 never looks up a writer
+    assign map_valid[0]        = 1'b0;
+    assign map_excluded[0]     = 1'b0;
+    assign map_ge[0]           = 1'b0;
+    assign map_ge[32]          = 1'b0;
+    assign map_ge[64]          = 1'b0;
+    assign map_forward[0]      = 1'b0;
+    assign map_plan_level[1:0] = 2'd0;
+    assign map_plan_net[1:0]   = 2'd0;
+    assign map_slot[2:0]       = 3'd0;
+    assign map_from_n3[0]      = 1'b0;
+    assign map_from_capture[0] = 1'b0;
+
+    genvar register;
+    generate
+        for (register = 1; register < 32; register = register + 1) begin : g_entry
+            localparam [4:0] REGISTER = register;
+
+            reg         valid;
+            reg  [2:0]  distance;
+            reg  [2:0]  slot;
+            reg  [1:0]  writer_level;
+            reg         writer_cand;
+            reg         excluded;
+            reg  [2:0]  ge;
+            reg         forward;
+            reg  [1:0]  plan_level;
+            reg  [1:0]  plan_net;
+            reg         from_n3;
+            reg         from_capture;
+
+            reg         hit;
+            reg  [2:0]  hit_slot;
+            reg  [1:0]  hit_level;
+            reg         hit_cand;
+            integer     writer;
+
+            // Find the group's highest writer of this register
+            always @* begin
+                hit      = 1'b0;
+                hit_slot = 3'd0;
+                for (writer = 0; writer < 8; writer = writer + 1) begin
+                    if (write_valid[writer] && write_rd[5*writer +: 5] == REGISTER) begin
+                        hit      = 1'b1;
+                        hit_slot = writer[2:0];
+                    end
+                end
+                hit_level = write_level[2*hit_slot +: 2];
+                hit_cand  = write_cand[hit_slot];
+            end
+
+            // Grade the held writer one distance further on
+            wire        aged_valid    = valid & (distance != 3'd6);
+            wire [2:0]  aged_distance = distance + 3'd1;
+            wire        aged_forward  = aged_valid & ({29'd0, aged_distance} <= WINDOW_DEPTH);
+            wire        aged_flight   = ({29'd0, aged_distance} > WINDOW_DEPTH) & (aged_distance < 3'd5);
+            wire [3:0]  aged_reach    = {2'b00, writer_level} + 4'd1 - {1'b0, aged_distance};
+            wire        aged_above    = ~aged_reach[3] & (aged_reach[2:0] != 3'd0);
+            wire [2:0]  aged_ge;
+
+            assign aged_ge[0] = aged_forward & ~aged_reach[3] & (aged_reach[2:0] >= 3'd1);
+            assign aged_ge[1] = aged_forward & ~aged_reach[3] & (aged_reach[2:0] >= 3'd2);
+            assign aged_ge[2] = aged_forward & ~aged_reach[3] & (aged_reach[2:0] >= 3'd3);
+
+            // Take a new writer at distance 1, where its bound is its own level
+            always @(posedge clk) begin
+                if (!keep) begin
+                    valid        <= 1'b0;
+                    excluded     <= table_excluded_next;
+                    ge           <= 3'd0;
+                    forward      <= 1'b0;
+                    from_n3      <= 1'b0;
+                    from_capture <= 1'b0;
+                end else if (hit) begin
+                    valid        <= 1'b1;
+                    excluded     <= ~hit_cand;
+                    ge           <= {&hit_level, hit_level[1], |hit_level};
+                    forward      <= 1'b1;
+                    from_n3      <= 1'b0;
+                    from_capture <= 1'b0;
+                end else begin
+                    valid        <= aged_valid;
+                    excluded     <= aged_valid ? (~writer_cand | aged_flight) : table_excluded_next;
+                    ge           <= aged_ge;
+                    forward      <= aged_forward;
+                    from_n3      <= aged_valid & (aged_distance == 3'd5);
+                    from_capture <= aged_valid & (aged_distance == 3'd6);
+                end
+            end
+
+            always @(posedge clk) begin
+                if (hit) begin
+                    distance     <= 3'd1;
+                    slot         <= hit_slot;
+                    writer_level <= hit_level;
+                    writer_cand  <= hit_cand;
+                    plan_level   <= hit_level;
+                    plan_net     <= hit_level;
+                end else begin
+                    distance     <= aged_distance;
+                    plan_level   <= {2{aged_forward & aged_above}} & aged_reach[1:0];
+                    plan_net     <= aged_above ? writer_level : distance[1:0];
+                end
+            end
+
+            assign map_valid[register]              = valid;
+            assign map_excluded[register]           = excluded;
+            assign map_ge[register]                 = ge[0];
+            assign map_ge[32+register]              = ge[1];
+            assign map_ge[64+register]              = ge[2];
+            assign map_forward[register]            = forward;
+            assign map_plan_level[2*register +: 2]  = plan_level;
+            assign map_plan_net[2*register +: 2]    = plan_net;
+            assign map_slot[3*register +: 3]        = slot;
+            assign map_from_n3[register]            = from_n3;
+            assign map_from_capture[register]       = from_capture;
+        end
+    endgenerate
+
+endmodule
