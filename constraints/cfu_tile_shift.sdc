@@ -13,6 +13,9 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_inputs]
 set_load 4 [all_outputs]
 
+# Load each level network output with its top net, as in functional mode
+set_load 60 [get_ports {n0_out* n1_out* n2_out* n3_out*}]
+
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

@@ -15,8 +15,9 @@ if {[regexp {STA-0366|STA-0367|STA-0368|not found} $sdc_messages]} {
     error "constraints: $tile_sdc names an object that does not exist"
 }
 
-# Keep the repair tools to LVT cells that the router handles well; RVT stays loaded for the port drivers
-set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R}]
+# Keep the repair tools to LVT cells that the router handles well. RVT stays loaded for the port
+# drivers, and SLVT for the threshold swap after repair, which caps its share.
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R *_ASAP7_75t_SL}]
 
 # Estimate wires with the platform's layer values, and clock wires on M5
 source $platform_dir/setRC.tcl

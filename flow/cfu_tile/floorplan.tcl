@@ -8,7 +8,8 @@ source flow/cfu_tile/design_setup.tcl
 # Swap the flops for scan flops before sizing, so that the outline holds them
 source flow/cfu_tile/scan_swap.tcl
 
-# Size the core for 52% utilization at the planned tile aspect of 42 by 134 um
+# Size the core for 52% utilization, at the core aspect that gives the top a die about 1.6 times as
+# wide as tall
 set block [ord::get_db_block]
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -18,7 +19,7 @@ foreach inst [$block getInsts] {
 set dbu [$block getDbUnitsPerMicron]
 set cell_area [expr {$cell_area / $dbu / $dbu}]
 set utilization 0.52
-set aspect [expr {42.0 / 134.0}]
+set aspect [expr {50.5 / 180.0}]
 set core_area [expr {$cell_area / $utilization}]
 set row_height 0.27
 set rows [expr {int(ceil(sqrt($core_area * $aspect) / $row_height))}]

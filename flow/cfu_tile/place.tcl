@@ -8,13 +8,52 @@ source flow/cfu_tile/design_setup.tcl
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
+
+# Resize the paths that still fail with SLVT allowed, sizing and threshold moves only
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_pin_swap \
+    -skip_buffer_removal -skip_size_down
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+
+# Return the SLVT cells with the most slack to LVT until the share is at most 30%, which keeps 5
+# points of the 35% limit for repair after clock tree synthesis
+set block [ord::get_db_block]
+set cells 0
+set slvt {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match TAPCELL* $master]} continue
+    incr cells
+    if {[string match *_ASAP7_75t_SL $master]} {
+        set worst 1e9
+        foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+            set slack [get_property $pin slack_max]
+            if {$slack ne "INF" && $slack < $worst} {
+                set worst $slack
+            }
+        }
+        lappend slvt [list $worst $inst]
+    }
+}
+set limit [expr {int(0.30 * $cells)}]
+set excess [expr {[llength $slvt] - $limit}]
+set returned 0
+foreach entry [lsort -real -decreasing -index 0 $slvt] {
+    if {$returned >= $excess} break
+    set inst [lindex $entry 1]
+    regsub {_SL$} [[$inst getMaster] getName] {_L} lvt_name
+    replace_cell [get_cells [$inst getName]] [get_lib_cells $lvt_name]
+    incr returned
+}
+puts [format "place: SLVT %d of %d cells (%.1f%%) after returning %d" [expr {[llength $slvt] - $returned}] $cells \
+    [expr {100.0 * ([llength $slvt] - $returned) / $cells}] $returned]
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect
 
 # Stop on a supply pin that reaches no supply net
-set block [ord::get_db_block]
 set unpowered 0
 foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {

@@ -15,7 +15,7 @@ TILE_COMMON = flow/cfu_tile/setup.tcl flow/cfu_tile/design_setup.tcl constraints
 TILE_SYNTH_INPUTS = $(TILE_RTL) flow/cfu_tile/config.mk flow/cfu_tile/rules.mk constraints/cfu_tile_func.sdc
 TILE_FLOORPLAN_INPUTS = $(TILE_BUILD)/1_synth.v $(TILE_COMMON) flow/cfu_tile/floorplan.tcl flow/cfu_tile/scan_swap.tcl \
     flow/cfu_tile/pdn.tcl flow/cfu_tile/pins.tcl scripts/tile_lef_obs.py
-TILE_PLACE_INPUTS = $(TILE_BUILD)/2_floorplan.odb $(TILE_COMMON) flow/cfu_tile/place_global.tcl \
+TILE_PLACE_INPUTS = $(TILE_BUILD)/2_floorplan.odb $(TILE_COMMON) flow/cfu_tile/place_global.tcl flow/cfu_tile/port_cells.tcl \
     flow/cfu_tile/scan_stitch.tcl flow/cfu_tile/place.tcl
 TILE_VIEW_INPUTS = $(TILE_BUILD)/3_place.odb $(TILE_COMMON) flow/cfu_tile/abstract.tcl scripts/tile_lef_obs.py
 

@@ -58,6 +58,13 @@ The capturing tile gets 620 ps for the source selection and one rename ALU.
 So `n*_out` has an output delay of 850 ps (1000 - 120 - 30) and `n*_in` an input delay of
 350 ps (120 + 230).
 
+The top net of a lane is one trunk of up to about 250 um with eight tile pins, about 60 fF in
+all.
+The constraints load every `n*_out` with 60 fF instead of the 4 fF of the other ports, so that
+the tile sizes a strong driver at each pin and the 120 ps holds with the real net.
+The flow fixes the registers that drive output ports next to their pins before placement, so
+that the wire from the register to the pin stays short.
+
 ### Slot outcome
 
 R6 drives `out_*` straight from the register, and the east strip captures them in R7 after the

@@ -43,7 +43,8 @@ corridor pins land on the top's M7 tracks.
 
 | Resource | Supply | Demand | Use |
 |---|---|---|---|
-| Inner edge places on a 55 um edge, M4 and M6 every other free track | 929 | 613 pins | 66% |
+| Inner edge places on a 53 um edge, M4 and M6 every other free track | 889 | 613 pins | 69% |
+| Facing edge places on a 183 um edge, M5 every free track | 3,417 | 358 pins | 10% |
 | M7 tracks in one corridor, 45 um at 0.064 um | 703 | 512 trunks, 576 tracks with spares | 73% of the tracks for trunks |
 | M6 tracks under the corridor columns | 3 per band, 8 bands | 576 shapes | clear of the straps |
 
