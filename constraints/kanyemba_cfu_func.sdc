@@ -71,9 +71,11 @@ set_input_delay {*}$port_edge -min 0 $port_scan_input
 set_output_delay {*}$port_edge -max 2000 $port_scan_output
 set_output_delay {*}$port_edge -min 0 $port_scan_output
 
-# The scan ports are static in functional mode, where scan_enable keeps every chain out of the data path, so bound their wires to one core period and drop hold
-set_max_delay -ignore_clock_latency 1000 -from [get_ports scan_in*]
-set_max_delay -ignore_clock_latency 1000 -to [get_ports scan_out*]
+# The scan ports are static in functional mode, where scan_enable keeps every chain out of the data path, so bound their wires to one period of their chain's clock and drop hold
+set_max_delay -ignore_clock_latency 1000 -from $core_scan_inputs
+set_max_delay -ignore_clock_latency 1000 -to $core_scan_outputs
+set_max_delay -ignore_clock_latency 5000 -from $port_scan_input
+set_max_delay -ignore_clock_latency 5000 -to $port_scan_output
 set_false_path -hold -from [get_ports scan_in*]
 set_false_path -hold -to [get_ports scan_out*]
 

@@ -799,21 +799,17 @@ proc check_top {} {
     layer_rule "routing settings up to [dict get $limit top_signal_layer]" [routing_settings kanyemba_cfu {}] \
         [dict get $limit top_signal_layer]
 
-    # Check the keep-outs: rows only in the strips and clear of the tiles by the tap halo
+    # Check the keep-outs: rows clear of the tiles, and only repeaters and taps in the spine
     say "checking keep-outs"
     set halo [expr {round([setting flow/kanyemba_cfu/taps.tcl {-halo_width_x ([0-9.]+)}] * $dbu)}]
-    set west_end [tcl::mathfunc::min {*}[lmap inst [dict get $columns west] {[$inst getBBox] xMin}]]
-    set east_start [tcl::mathfunc::max {*}[lmap inst [dict get $columns east] {[$inst getBBox] xMax}]]
-    set south_end [lindex $row_lows 0]
-    set in_channel 0
+    set spine_low [tcl::mathfunc::max {*}[lmap inst [dict get $columns west] {[$inst getBBox] xMax}]]
+    set spine_high [tcl::mathfunc::min {*}[lmap inst [dict get $columns east] {[$inst getBBox] xMin}]]
+    set spine_bottom [lindex $row_lows 0]
     set near_tile 0
     set row_count 0
     foreach row [$block getRows] {
         incr row_count
         set box [$row getBBox]
-        if {!([$box xMax] <= $west_end || [$box xMin] >= $east_start || [$box yMax] <= $south_end)} {
-            incr in_channel
-        }
         dict for {name inst} $tiles {
             set tile_box [$inst getBBox]
             if {[$box xMin] < [$tile_box xMax] + $halo && [$box xMax] > [$tile_box xMin] - $halo
@@ -823,29 +819,47 @@ proc check_top {} {
             }
         }
     }
-    rule "rows only in the strips" "$in_channel of $row_count rows in a tile or channel" \
-        [expr {$row_count > 0 && $in_channel == 0}]
     rule [format "rows clear of tiles by the %.1f um tap halo" [um $halo]] "$near_tile of $row_count rows inside a halo" \
         [expr {$row_count > 0 && $near_tile == 0}]
-    set intruders 0
+    set on_tile 0
+    set in_spine 0
+    set spine_logic 0
+    set first_logic {}
     set cells 0
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} continue
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
         incr cells
         set box [$inst getBBox]
-        if {!([$box xMax] <= $west_end || [$box xMin] >= $east_start || [$box yMax] <= $south_end)} {
-            incr intruders
+        dict for {name tile} $tiles {
+            set tile_box [$tile getBBox]
+            if {[$box xMin] < [$tile_box xMax] && [$box xMax] > [$tile_box xMin]
+                && [$box yMin] < [$tile_box yMax] && [$box yMax] > [$tile_box yMin]} {
+                incr on_tile
+                break
+            }
+        }
+        if {[$box xMin] >= $spine_low && [$box xMax] <= $spine_high && [$box yMin] >= $spine_bottom} {
+            incr in_spine
+            if {![regexp {^(BUF|INV|HB|TAPCELL)} [$master getName]]} {
+                incr spine_logic
+                if {$first_logic eq {}} {
+                    set first_logic "[$inst getName] ([$master getName])"
+                }
+            }
         }
     }
-    rule "standard cells only in the strips" "$intruders of $cells cells in a tile or channel" \
-        [expr {$cells > 0 && $intruders == 0}]
+    rule "no standard cell over a tile" "$on_tile of $cells cells over a tile" \
+        [expr {$cells > 0 && $on_tile == 0}]
+    rule "spine holds only repeaters and taps" "$spine_logic of $in_spine spine cells are logic $first_logic" \
+        [expr {$in_spine > 0 && $spine_logic == 0}]
     set halos 0
     dict for {name inst} $tiles {
         if {[$inst getHalo] ne "NULL"} {
             incr halos
         }
     }
-    say "keep-outs found: rows cut to the strips, [llength [$block getBlockages]] placement blockages,\
+    say "keep-outs found: [llength [$block getBlockages]] placement blockages,\
         [llength [$block getRegions]] regions, $halos tile halos"
 
     set plain 0

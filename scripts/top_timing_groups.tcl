@@ -3,7 +3,7 @@
 source [file join $::env(TOP_FLOW) load.tcl]
 
 read_libraries
-read_db $build_dir/3_place.odb
+read_db [expr {[info exists ::env(TIMING_DATABASE)] ? $::env(TIMING_DATABASE) : "$build_dir/3_place.odb"}]
 read_constraints
 set_wire_models
 estimate_parasitics -placement
@@ -23,22 +23,38 @@ foreach pin [all_registers -data_pins] {
 }
 set tile_clocks [get_pins u_tile_*/clk]
 set tile_inputs [get_pins -of_objects [get_cells u_tile_*] -filter "direction == input"]
+set data_inputs {}
+foreach port [all_inputs] {
+    if {[get_name $port] ni {clk cfg_clk}} {
+        lappend data_inputs $port
+    }
+}
 set classes [list \
     tile_to_tile [list -from $tile_clocks -to [get_pins u_tile_*/n*_in*]] \
     strip_to_tile [list -from $top_clock_pins -to $tile_inputs] \
     tile_to_strip [list -from $tile_clocks -to $top_data_pins] \
-    ports_in [list -from [all_inputs] -to $top_data_pins] \
-    ports_out [list -from $top_clock_pins -to [all_outputs]] \
-    strip_to_strip [list -from $top_clock_pins -to $top_data_pins]]
-puts [format "%-15s %12s %10s" class setup_wns_ps paths]
+    strip_to_strip [list -from $top_clock_pins -to $top_data_pins] \
+    ports_in [list -from $data_inputs] \
+    ports_out [list -to [all_outputs]]]
+
+# Report the worst slack, the negative total and the worst path of each class
+puts [format "%-15s %12s %14s %10s %10s  %s" class setup_wns_ps setup_tns_ps endpoints failing worst_path]
 foreach {name arguments} $classes {
     set paths [find_timing_paths {*}$arguments -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
     set worst ""
+    set total 0.0
+    set failing 0
+    set worst_path ""
     foreach path $paths {
         set slack [sta::time_sta_ui [$path slack]]
+        if {$slack < 0} {
+            set total [expr {$total + $slack}]
+            incr failing
+        }
         if {$worst eq "" || $slack < $worst} {
             set worst $slack
+            set worst_path "[get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"
         }
     }
-    puts [format "%-15s %12s %10d" $name [expr {$worst eq "" ? "none" : [format %.1f $worst]}] [llength $paths]]
+    puts [format "%-15s %12s %14.1f %10d %10d  %s" $name [expr {$worst eq "" ? "none" : [format %.1f $worst]}] $total [llength $paths] $failing $worst_path]
 }

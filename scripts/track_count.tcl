@@ -144,6 +144,22 @@ proc free_tracks {layer_name low high along_low along_high} {
     return $free
 }
 
+# Count a repeater in the spine or a gap as a touch of that channel, and any other cell by its place
+proc channel_cell {x y} {
+    global spine_x0 spine_x1 gaps bottom_y west_edge east_edge
+    if {$x > $west_edge && $x < $east_edge && $y > $bottom_y} {
+        foreach gap {0 1} {
+            if {$y >= [lindex $gaps $gap 0] && $y <= [lindex $gaps $gap 1]} {
+                return [list gap$gap $x $y]
+            }
+        }
+        if {$x >= $spine_x0 && $x <= $spine_x1} {
+            return [list spine $x $y]
+        }
+    }
+    return [list cell $x $y]
+}
+
 # Classify every signal pin of the tiles, and record where each net touches each channel
 set edge_counts {}
 set points {}
@@ -175,7 +191,7 @@ foreach net [$block getNets] {
             }
             dict incr edge_counts "[$inst getName] $side"
         } elseif {[$inst isPlaced]} {
-            dict lappend points $name [list cell $x $y]
+            dict lappend points $name [channel_cell $x $y]
         }
     }
     foreach bterm [$net getBTerms] {
@@ -345,7 +361,7 @@ foreach {channel x0 x1 layers} $vertical_channels {
     }
 }
 
-# Cuts across each gap at the spine, the corridor edges and the middle of each column; the gaps hold no rows, so M2 is free
+# Cuts across each gap at the spine, the corridor edges and the middle of each column, with the M2 rails of the gap rows taken out
 foreach gap {0 1} {
     lassign [lindex $gaps $gap] y0 y1
     set spans [expr {[dict exists $crossings gap$gap] ? [dict get $crossings gap$gap] : {}}]

@@ -8,6 +8,9 @@ read_verilog $::env(TOP_NETLIST)
 link_design kanyemba_cfu
 read_constraints
 
+# Swap the top's flops for scan flops before sizing the strips
+source [file join [file dirname [info script]] scan_swap.tcl]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -142,10 +145,20 @@ proc track_pattern {layer_name axis} {
     return [list $origin $step]
 }
 
-# Shift a tile by under 0.192 um so that its corridor pins, or else its edge pins, sit on the top's tracks
+# Least common multiple of two track steps
+proc common_step {first second} {
+    set a $first
+    set b $second
+    while {$b != 0} {
+        lassign [list $b [expr {$a % $b}]] a b
+    }
+    return [expr {$first / $a * $second}]
+}
+
+# Shift a tile along each axis, within one common track period, so that every corridor pin and as many edge pins as possible sit on the top's tracks
 proc align_tile {inst} {
-    set rules {corridor {} edge {}}
     set outline [$inst getBBox]
+    set checks {x {} y {}}
     foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
         if {[$mterm getSigType] in {POWER GROUND}} {
@@ -156,34 +169,64 @@ proc align_tile {inst} {
         set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
         set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
         set inner [expr {[$box xMin] > [$outline xMin] + 1000 && [$box xMax] < [$outline xMax] - 1000}]
-        if {$layer eq "M6" && $inner} {
-            set checks [list corridor x M7 $centre_x corridor y M6 $centre_y]
-        } elseif {$layer eq "M4"} {
-            set checks [list edge y M4 $centre_y]
-        } elseif {$layer eq "M5"} {
-            set checks [list edge x M5 $centre_x]
-        } else {
-            set checks {}
-        }
-        foreach {kind axis track centre} $checks {
-            if {![dict exists $rules $kind $axis]} {
-                dict set rules $kind $axis [list $track $centre]
+        switch -- $layer {
+            M4 { dict lappend checks y [list edge M4 $centre_y] }
+            M5 { dict lappend checks x [list edge M5 $centre_x] }
+            M6 {
+                if {$inner} {
+                    dict lappend checks y [list corridor M6 $centre_y]
+                    dict lappend checks x [list bar M7 [list [$box xMin] [$box xMax]]]
+                } else {
+                    dict lappend checks y [list edge M6 $centre_y]
+                }
             }
         }
     }
-    set kind [expr {[dict size [dict get $rules corridor]] ? "corridor" : "edge"}]
     set shift {}
+    set misses {}
     foreach axis {x y} {
-        set delta 0
-        if {[dict exists $rules $kind $axis]} {
-            lassign [dict get $rules $kind $axis] track centre
-            lassign [track_pattern $track $axis] origin step
-            set delta [expr {($origin - $centre) % $step}]
+        set layers [lsort -unique [lmap check [dict get $checks $axis] {lindex $check 1}]]
+        set period 1
+        foreach layer $layers {
+            lassign [track_pattern $layer $axis] origin step
+            set period [common_step $period $step]
+            dict set patterns $layer [list $origin $step]
         }
-        lappend shift $delta
+
+        # Score every shift: a missed corridor pin outweighs all edge pins
+        set best ""
+        for {set delta 0} {$delta < $period} {incr delta} {
+            set corridor_missed 0
+            set edge_missed 0
+            foreach check [dict get $checks $axis] {
+                lassign $check kind layer position
+                lassign [dict get $patterns $layer] origin step
+                if {$kind eq "bar"} {
+                    lassign $position low high
+                    set first [expr {$origin + (($low + $delta + 16 - $origin + $step - 1) / $step) * $step}]
+                    set fits [expr {$first + 16 <= $high + $delta}]
+                } else {
+                    set fits [expr {($position + $delta - $origin) % $step == 0}]
+                }
+                if {!$fits} {
+                    if {$kind eq "edge"} {
+                        incr edge_missed
+                    } else {
+                        incr corridor_missed
+                    }
+                }
+            }
+            set score [expr {$corridor_missed * 100000 + $edge_missed}]
+            if {$best eq "" || $score < [lindex $best 0]} {
+                set best [list $score $delta $corridor_missed $edge_missed]
+            }
+        }
+        lappend shift [lindex $best 1]
+        lappend misses "$axis [lindex $best 2] corridor [lindex $best 3] edge"
     }
     lassign [$inst getLocation] x y
     $inst setLocation [expr {$x + [lindex $shift 0]}] [expr {$y + [lindex $shift 1]}]
+    puts "floorplan: [$inst getName] shifted $shift nm, misses [join $misses {, }] of its pins on the top's tracks"
     return $shift
 }
 
@@ -249,7 +292,8 @@ foreach slot {0 1 2 3 4 5 6 7} {
     lassign [lindex $slot_order $slot] column row
     set inst [dict get $tiles $slot]
     set shift [dict get $shifts $slot]
-    $inst setPlacementStatus FIRM
+    # Lock the tile: OpenDB names the DEF status FIXED as FIRM, and only LOCKED reads as fixed by that name
+    $inst setPlacementStatus LOCKED
     set missed [off_track_pins $inst]
     if {[dict get $missed corridor] > 0} {
         error "floorplan: [dict get $missed corridor] corridor pins of [$inst getName] miss the M7 or M6 tracks"
@@ -302,29 +346,12 @@ set channels [list \
     corridor_west [list [expr {$spine_x0 - $corridor}] [edge row_0 low] $spine_x0 $inner_top] \
     corridor_east [list $spine_x1 [edge row_0 low] [expr {$spine_x1 + $corridor}] $inner_top]]
 
-# Keep rows only in the strips, so that no cell or tap lands in the spine, a gap or the north margin
-set west_end [um $west_strip]
-set east_start [um [expr {$die_width - $east_strip}]]
-set split 0
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMax] <= [um $south_strip]} {
-        continue
-    }
-    set name [$row getName]
-    set site [$row getSite]
-    lassign [$row getOrigin] x y
-    set orient [$row getOrient]
-    set pitch [$site getWidth]
-    set sites [$row getSiteCount]
-    set west_sites [expr {($west_end - $x) / $pitch}]
-    set east_first [expr {($east_start - $x + $pitch - 1) / $pitch}]
-    odb::dbRow_destroy $row
-    odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL $west_sites $pitch
-    odb::dbRow_create $block ${name}_east $site [expr {$x + $east_first * $pitch}] $y $orient HORIZONTAL [expr {$sites - $east_first}] $pitch
-    incr split
-}
-puts "floorplan: $split rows cut back to the west and east strips"
+# Fence the spine for the N-network trunks and their repeaters, so that no strip cell lands there
+lassign [dict get $channels spine] x0 y0 x1 y1
+set spine_region [odb::dbRegion_create $block spine]
+odb::dbBox_create $spine_region [um $x0] [um $y0] [um $x1] [um $y1]
+$spine_region setRegionType INCLUSIVE
+puts [format "floorplan: spine fence %.3f to %.3f um, from %.3f to %.3f um" $x0 $x1 $y0 $y1]
 
 # Record the channel geometry for the later stages and the track count
 set geometry [open $build_dir/floorplan.tsv w]

@@ -51,12 +51,22 @@ foreach {name low high} $groups {
     puts [format "pdn: %d M7 strap pairs over %s from %.3f to %.3f um" $pairs $name $low $high]
 }
 
+# Feed the spine's rows by one M3 pair down its middle, which meets the gap rails and the M7 straps beyond
+set spine_box [dict get $boxes spine]
+set spine_middle [expr {([lindex $spine_box 0] + [lindex $spine_box 2]) / 2.0}]
+set spine_strap_width 0.090
+set spine_strap_spacing 0.126
+add_pdn_stripe -grid top -layer M3 -width $spine_strap_width -spacing $spine_strap_spacing -pitch $die_width -number_of_straps 1 \
+    -offset [expr {$spine_middle - $spine_strap_width - $spine_strap_spacing / 2.0}]
+puts [format "pdn: one M3 strap pair in the spine at %.3f um" $spine_middle]
+
 # Mesh on M8 and M9 at a 10 um pair pitch
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5
 
 # Connect rails to M7 through stacked vias in the strips, and up the mesh
 add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M3}
 add_pdn_connect -grid top -layers {M2 M7}
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114

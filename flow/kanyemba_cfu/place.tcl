@@ -17,208 +17,32 @@ foreach line [lrange [split [string trim [read $geometry]] \n] 1 end] {
 }
 close $geometry
 
-# Allowed boxes for top cells, in database units
-set allowed {}
-foreach strip {west_strip east_strip south_strip} {
-    lassign [dict get $boxes $strip] x0 y0 x1 y1
-    lappend allowed [list [expr {round($x0 * $dbu)}] [expr {round(max($y0, 0.27) * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
-}
-
-# Nearest point of the strips, or of one strip, to a point
-proc into_strips {x y {boxes {}}} {
-    global allowed
-    if {$boxes eq ""} {
-        set boxes $allowed
-    }
-    set best {}
-    foreach box $boxes {
-        lassign $box x0 y0 x1 y1
-        set cx [expr {min(max($x, $x0 + 200), $x1 - 600)}]
-        set cy [expr {min(max($y, $y0), $y1 - 300)}]
-        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-            set best [list $distance $cx $cy]
-        }
-    }
-    return [lrange $best 1 2]
-}
-
-# Gather each movable cell's nets, leaving out clocks and nets of more than 40 pins
-set movable {}
+# Stop unless the tiles are locked and the spine is fenced
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
-        lappend movable $inst
+    if {[[$inst getMaster] isBlock] && [$inst getPlacementStatus] ni {LOCKED FIRM}} {
+        error "place: [$inst getName] is [$inst getPlacementStatus], not fixed"
     }
 }
-set net_pins {}
-set cell_nets {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] + [llength [$net getBTerms]] > 40} {
-        continue
-    }
-    set fixed {}
-    set loose {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
-            lappend loose [$inst getName]
-        } else {
-            set box [$iterm getBBox]
-            lappend fixed [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-        }
-    }
-    foreach bterm [$net getBTerms] {
-        set box [$bterm getBBox]
-        lappend fixed [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
-    dict set net_pins [$net getName] [list $fixed $loose]
-    foreach name $loose {
-        dict lappend cell_nets $name [$net getName]
-    }
-}
-puts "place: [llength $movable] movable cells on [dict size $net_pins] nets"
-
-# Start each named cell in the middle of its strip and the rest in the south strip
-set patterns [list $::env(STRIP_WEST_CELLS) $::env(STRIP_EAST_CELLS) $::env(STRIP_SOUTH_CELLS)]
-foreach inst $movable {
-    set name [$inst getName]
-    set home($name) {}
-    foreach box $allowed strip_patterns $patterns {
-        foreach pattern $strip_patterns {
-            if {[string match $pattern $name]} {
-                set home($name) [list $box]
-            }
-        }
-    }
-    lassign [expr {$home($name) eq "" ? [lindex $allowed 2] : [lindex $home($name) 0]}] x0 y0 x1 y1
-    set position($name) [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+set spine_region [$block findRegion spine]
+if {$spine_region eq "NULL"} {
+    error "place: no spine fence in the floorplan"
 }
 
-# Pull each cell to the mean of its neighbours and back into its strip, or the nearest one
-for {set round 1} {$round <= 12} {incr round} {
-    foreach inst $movable {
-        set name [$inst getName]
-        if {![dict exists $cell_nets $name]} {
-            continue
-        }
-        set sum_x 0.0
-        set sum_y 0.0
-        set count 0
-        foreach net_name [dict get $cell_nets $name] {
-            lassign [dict get $net_pins $net_name] fixed loose
-            foreach point $fixed {
-                set sum_x [expr {$sum_x + [lindex $point 0]}]
-                set sum_y [expr {$sum_y + [lindex $point 1]}]
-                incr count
-            }
-            foreach other $loose {
-                if {$other ne $name} {
-                    set sum_x [expr {$sum_x + [lindex $position($other) 0]}]
-                    set sum_y [expr {$sum_y + [lindex $position($other) 1]}]
-                    incr count
-                }
-            }
-        }
-        if {$count > 0} {
-            set position($name) [into_strips [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}] $home($name)]
-        }
-    }
-    puts "place: seeding round $round done"
-}
-# Spread each strip's cells in seeded order over its rows at 60% fill, the south strip in 3 um slices
-set site_width [[lindex [$block getRows] 0] getSite]
-set site_width [$site_width getWidth]
-set strip_names {west_strip east_strip south_strip}
-foreach strip $strip_names box $allowed {
-    dict set members $strip {}
-    dict set bins $strip {}
-}
-foreach inst $movable {
-    lassign $position([$inst getName]) x y
-    foreach strip $strip_names box $allowed {
-        lassign $box x0 y0 x1 y1
-        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-            dict lappend members $strip [list $inst $x $y]
-            break
-        }
-    }
-}
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    foreach strip $strip_names strip_box $allowed {
-        lassign $strip_box x0 y0 x1 y1
-        if {[$box xMin] >= $x0 - 1000 && [$box xMax] <= $x1 + 1000 && [$box yMin] >= $y0 && [$box yMax] <= $y1 + 300} {
-            if {$strip eq "south_strip"} {
-                for {set start [$box xMin]} {$start < [$box xMax]} {incr start 3000} {
-                    dict lappend bins $strip [list $start [expr {min($start + 3000, [$box xMax])}] [$box yMin] [$row getOrient]]
-                }
-            } else {
-                dict lappend bins $strip [list [$box xMin] [$box xMax] [$box yMin] [$row getOrient]]
-            }
-            break
-        }
-    }
-}
-foreach strip $strip_names {
-    if {$strip eq "south_strip"} {
-        set cells [lsort -integer -index 1 [dict get $members $strip]]
-        set slots [lsort -integer -index 0 [lsort -integer -index 2 [dict get $bins $strip]]]
-        set axis 0
-    } else {
-        set cells [lsort -integer -index 2 [dict get $members $strip]]
-        set slots [lsort -integer -index 2 [dict get $bins $strip]]
-        set axis 2
-    }
-    set cell_width 0
-    foreach cell $cells {
-        incr cell_width [[[lindex $cell 0] getMaster] getWidth]
-    }
-    set row_width 0
-    foreach piece $slots {
-        incr row_width [expr {[lindex $piece 1] - [lindex $piece 0]}]
-    }
-    if {$cell_width > 0.9 * $row_width} {
-        error "place: the $strip holds [expr {$cell_width / 1000}] um of cells in [expr {$row_width / 1000}] um of rows"
-    }
-    set stretch [expr {min(1.0 / 0.6, 0.9 * $row_width / $cell_width)}]
-    set after {}
-    set room 0
-    foreach piece [lreverse $slots] {
-        incr room [expr {[lindex $piece 1] - [lindex $piece 0]}]
-        lappend after $room
-    }
-    set after [lreverse $after]
-    set slot 0
-    lassign [lindex $slots 0] x0 x1 y orient
-    set cursor $x0
-    set left $cell_width
-    foreach cell $cells {
-        set inst [lindex $cell 0]
-        set width [[$inst getMaster] getWidth]
-        set target [expr {$axis == 0 ? [lindex $cell 1] : [lindex $cell 2]}]
-        # Skip ahead towards the cell's seeded place only while the rest still fits behind it
-        while {$cursor + $width > $x1 || ($slot + 1 < [llength $slots] && [lindex $slots [expr {$slot + 1}] $axis] <= $target
-                && $left * $stretch < [lindex $after [expr {$slot + 1}]])} {
-            incr slot
-            if {$slot >= [llength $slots]} {
-                error "place: the $strip has no room for its cells"
-            }
-            lassign [lindex $slots $slot] x0 x1 y orient
-            set cursor $x0
-        }
-        $inst setOrient $orient
-        $inst setLocation [expr {$x0 + (($cursor - $x0) / $site_width) * $site_width}] $y
-        $inst setPlacementStatus PLACED
-        set cursor [expr {$cursor + int($width * $stretch)}]
-        incr left -$width
-    }
-    puts [format "place: %d cells spread over %d of %d row pieces of the %s, stretch %.2f" [llength $cells] [expr {$slot + 1}] [llength $slots] $strip $stretch]
-}
+# Block the spine while the strip logic is placed, because the placers ignore a fence that has no members yet
+# The blocked spine rows fail the placement check, so it waits until the blockage is gone
+set spine_box [lindex [$spine_region getBoundaries] 0]
+set spine_blockage [odb::dbBlockage_create $block [$spine_box xMin] [$spine_box yMin] [$spine_box xMax] [$spine_box yMax]]
 
-# Legalize into the strip rows
-# The global placer is not used: cells drawn by the tiles' inner pins sit in row-less tile area where its density field is flat, and it diverged
-detailed_placement -max_displacement {40 20}
-check_placement -verbose
+# Spread the cells around the tiles, timing driven
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+# Legalize with room to pull cells that the placer left over a tile out to the nearest channel row
+detailed_placement -max_displacement {120 60}
+
+# Stitch the top's chains along the placement and legalize their output buffers
+source [file join $::env(TOP_FLOW) scan_stitch.tcl]
+detailed_placement
+write_db $build_dir/3_1_global.odb
 
 # Count where each strip's named cells landed
 foreach {strip patterns} [list west_strip $::env(STRIP_WEST_CELLS) east_strip $::env(STRIP_EAST_CELLS) south_strip $::env(STRIP_SOUTH_CELLS)] {
@@ -280,11 +104,142 @@ if {[llength $open_endpoints] > 0} {
 }
 puts "place: no unconstrained endpoint; $waiting endpoints wait for the tile's timing view"
 
-# Buffer long strip-to-strip wires for slew and load, then legalize the buffers
+# Fence every repeater of an N network into the spine, following each tree from the tile outputs
+proc fence_network_repeaters {} {
+    global block spine_region
+    set pending {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [regexp {^n[0-3]_out} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+                lappend pending [$iterm getNet]
+            }
+        }
+    }
+    set network_nets [llength $pending]
+    set repeaters 0
+    set seen {}
+    while {[llength $pending] > 0} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || [dict exists $seen [$inst getName]]} continue
+            if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                error "place: N-network net [$net getName] reaches [$inst getName], which is not a repeater"
+            }
+            dict set seen [$inst getName] 1
+            if {[$inst getRegion] eq "NULL"} {
+                $spine_region addInst $inst
+            }
+            incr repeaters
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+    puts "place: $repeaters repeaters on $network_nets N-network nets fenced into the spine"
+}
+
+# Cells in the spine other than taps and fenced N-network repeaters
+proc spine_intruders {} {
+    global block spine_box
+    set intruders {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match TAPCELL* [$master getName]] || [$inst getRegion] ne "NULL"} continue
+        set box [$inst getBBox]
+        if {[$box xMax] > [$spine_box xMin] && [$box xMin] < [$spine_box xMax] && [$box yMax] > [$spine_box yMin] && [$box yMin] < [$spine_box yMax]} {
+            lappend intruders [$inst getName]
+        }
+    }
+    return $intruders
+}
+
+# Legalize, then push out of the spine any other cell that the legalizer let in
+# The legalizer keeps fence members inside the fence but not other cells out, so hold the repeaters and block the spine for a second pass
+proc legalize_with_spine {} {
+    global block spine_box spine_region
+    detailed_placement -max_displacement {120 60}
+    set intruders [spine_intruders]
+    set members [$spine_region getRegionInsts]
+    if {[llength $intruders] > 0} {
+        foreach inst $members {
+            $inst setPlacementStatus FIRM
+        }
+        set blockage [odb::dbBlockage_create $block [$spine_box xMin] [$spine_box yMin] [$spine_box xMax] [$spine_box yMax]]
+        detailed_placement -max_displacement {120 60}
+        odb::dbBlockage_destroy $blockage
+        foreach inst $members {
+            $inst setPlacementStatus PLACED
+        }
+        puts "place: [llength $intruders] other cells moved out of the spine"
+    }
+
+    # Pull the repeaters that the legalizer left outside back into the spine, holding every other cell
+    set strays {}
+    foreach inst $members {
+        set box [$inst getBBox]
+        if {[$box xMin] < [$spine_box xMin] || [$box xMax] > [$spine_box xMax] || [$box yMin] < [$spine_box yMin] || [$box yMax] > [$spine_box yMax]} {
+            lappend strays $inst
+        }
+    }
+    if {[llength $strays] == 0} {
+        return
+    }
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [$inst getRegion] eq "NULL"} {
+            $inst setPlacementStatus FIRM
+            lappend held $inst
+        }
+    }
+    foreach inst $strays {
+        lassign [$inst getLocation] x y
+        set width [[$inst getMaster] getWidth]
+        set x [expr {min(max($x, [$spine_box xMin] + 200), [$spine_box xMax] - $width - 200)}]
+        set y [expr {min(max($y, [$spine_box yMin]), [$spine_box yMax] - 300)}]
+        $inst setLocation $x $y
+    }
+    detailed_placement -max_displacement {120 60}
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    set outside 0
+    foreach inst $members {
+        set box [$inst getBBox]
+        if {[$box xMin] < [$spine_box xMin] || [$box xMax] > [$spine_box xMax] || [$box yMin] < [$spine_box yMin] || [$box yMax] > [$spine_box yMax]} {
+            incr outside
+        }
+    }
+    puts "place: [llength $strays] N-network repeaters pulled into the spine, $outside of [llength $members] still outside"
+}
+
+# Buffer long wires for slew, load and length
 estimate_parasitics -placement
-repair_design
-detailed_placement
+repair_design -max_wire_length $::env(MAX_WIRE_UM)
+
+# Open the spine to the N-network repeaters alone and legalize
+odb::dbBlockage_destroy $spine_blockage
+fence_network_repeaters
+legalize_with_spine
 check_placement -verbose
+write_db $build_dir/3_2_buffered.odb
+
+# Repair setup with the clocks ideal
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -repair_tns $::env(REPAIR_TNS_PCT) -max_passes $::env(REPAIR_PASSES)
+fence_network_repeaters
+legalize_with_spine
+check_placement -verbose
+
+# Stop on a cell in the spine other than a tap or an N-network repeater
+if {[llength [spine_intruders]] > 0} {
+    error "place: [llength [spine_intruders]] cells other than N-network repeaters in the spine, first [lindex [spine_intruders] 0]"
+}
+puts "place: the spine holds only N-network repeaters and taps"
 
 # Report placed timing with ideal clocks
 estimate_parasitics -placement

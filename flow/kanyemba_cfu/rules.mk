@@ -23,6 +23,12 @@ NORTH_MARGIN_UM ?= 2
 SPINE_UM ?= 12
 GAP_UM ?= 10
 
+# Placement and repair settings
+PLACE_DENSITY ?= 0.6
+MAX_WIRE_UM ?= 80
+REPAIR_TNS_PCT ?= 0
+REPAIR_PASSES ?= 10
+
 # Cells expected in each strip, checked after placement
 STRIP_WEST_CELLS ?= u_group_input.*
 STRIP_EAST_CELLS ?= u_dispatch_output.* u_csr_registers.*
@@ -38,10 +44,12 @@ export FLOW_HOME
 export TOP_FLOW TOP_BUILD TOP_NETLIST TOP_SDC TILE_LEF TILE_LIB
 export STRIP_WEST_UM STRIP_EAST_UM STRIP_SOUTH_UM NORTH_MARGIN_UM SPINE_UM GAP_UM
 export STRIP_WEST_CELLS STRIP_EAST_CELLS STRIP_SOUTH_CELLS
+export PLACE_DENSITY MAX_WIRE_UM REPAIR_TNS_PCT REPAIR_PASSES
 export THREADS := $(TOP_THREADS)
 
 top_stamp = $(addprefix $(TOP_STAMPS),$(addsuffix .md5,$(abspath $(1))))
 TOP_SETTINGS := $(TOP_STAMPS)/settings.md5
+TOP_PLACE_SETTINGS := $(TOP_STAMPS)/place_settings.md5
 TOP_COMMON := $(call top_stamp,$(TOP_FLOW)/load.tcl $(TOP_SDC)) $(TOP_SETTINGS)
 
 .PHONY: top-synth top-floorplan top-pins top-taps top-pdn top-place top-timing top-tracks top-picture top-clean top-force
@@ -58,6 +66,12 @@ $(TOP_SETTINGS): top-force
 	@echo "$(STRIP_WEST_UM) $(STRIP_EAST_UM) $(STRIP_SOUTH_UM) $(NORTH_MARGIN_UM) $(SPINE_UM) $(GAP_UM)" > $@.new
 	@echo "$(STRIP_WEST_CELLS) | $(STRIP_EAST_CELLS) | $(STRIP_SOUTH_CELLS) | $(TILE_LEF) | $(TILE_LIB) | $(TOP_RTL)" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: settings changed"; fi
+
+# Refresh the placement stamp only when a placement or repair setting changes
+$(TOP_PLACE_SETTINGS): top-force
+	@mkdir -p $(@D)
+	@echo "$(PLACE_DENSITY) $(MAX_WIRE_UM) $(REPAIR_TNS_PCT) $(REPAIR_PASSES)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: placement settings changed"; fi
 
 top-force: ;
 
@@ -83,7 +97,7 @@ $(TOP_BUILD)/stub/cfu_tile.lef: $(call top_stamp,$(TOP_ROOT)/scripts/top_placeho
 $(call top_stamp,$(TOP_BUILD)/stub/cfu_tile.lef): | $(TOP_BUILD)/stub/cfu_tile.lef
 
 # Floorplan: outline, tiles and channels
-$(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/synth.done $(call top_stamp,$(TOP_FLOW)/floorplan.tcl $(TILE_LEF)) $(TOP_COMMON)
+$(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/synth.done $(call top_stamp,$(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/scan_swap.tcl $(TILE_LEF)) $(TOP_COMMON)
 	cd $(TOP_BUILD) && $(TOP_OPENROAD) -log logs/2_1_floorplan.log $(TOP_FLOW)/floorplan.tcl
 
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
@@ -107,7 +121,7 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/2_3_taps.odb $(call top_stamp,$(TOP_F
 top-pdn: $(TOP_BUILD)/2_floorplan.odb
 
 # Standard-cell placement and the placed timing at SS
-$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_floorplan.odb $(call top_stamp,$(TOP_FLOW)/place.tcl $(TILE_LIB)) $(TOP_COMMON)
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_floorplan.odb $(call top_stamp,$(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan_stitch.tcl $(TILE_LIB)) $(TOP_COMMON) $(TOP_PLACE_SETTINGS)
 	cd $(TOP_BUILD) && $(TOP_OPENROAD) -log logs/3_place.log $(TOP_FLOW)/place.tcl
 
 top-place: $(TOP_BUILD)/3_place.odb
