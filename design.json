@@ -68,7 +68,9 @@
       "+test=recovery",
       "+test=reset",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=sweep",
+      "+test=testmode"
     ]
   },
   "spec": "doc/spec.rst",

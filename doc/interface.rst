@@ -375,6 +375,8 @@ retirement-side table, and a later recovery copies it.
 
 A second pulse in cycle *T2* before the copy has finished restarts the whole sequence
 from *T2*, so the table above holds for *T2*.
+A core reset cancels a copy in progress, and every table is then empty as after any core
+reset.
 
 Two retirement writes to one register in one cycle: the higher slot wins.
 A retirement write to x0 is ignored.
@@ -430,6 +432,19 @@ dropped.
 No ``csr_ack`` is given for it, so software must read the register to learn the outcome.
 
 Both resets must be asserted together at power-up.
+
+With ``test_mode`` high the synchronizers are bypassed, so that a tester controls the
+resets from the pins.
+``rst_n`` then reaches the distribution registers directly.
+When it falls in cycle *n* the registers are cleared at edge *n + 2*, and when it rises in
+cycle *n* the first group and the first ``rob_*`` inputs taken are those presented in cycle
+*n + 1*.
+``cfg_rst_n`` likewise acts at the first ``cfg_clk`` edge after it changes on the
+register-port side, and at the first ``clk`` edge on the core side of the handshake.
+In test mode the tester drives the resets in step with the clocks, so these edges have no
+uncertainty.
+``test_mode`` may change only while both resets are high and have been for at least four
+cycles of each clock.
 
 Conflicts
 ---------

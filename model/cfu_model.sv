@@ -12,6 +12,7 @@ module cfu_model #(
     input  logic         rst_n,
     input  logic         cfg_clk,
     input  logic         cfg_rst_n,
+    input  logic         test_mode,
 
     input  logic [7:0]   map_valid,
     input  logic [39:0]  map_rd,
@@ -413,7 +414,7 @@ module cfu_model #(
     // Register-port side
     always @(posedge cfg_clk) begin
         logic port_reset;
-        port_reset = !cfg_sync2;
+        port_reset = test_mode ? !cfg_rst_n : !cfg_sync2;
         cfg_sync2 = cfg_sync1;
         cfg_sync1 = cfg_rst_n;
         if (port_reset) begin
@@ -442,12 +443,13 @@ module cfu_model #(
         int          clear_add;
         group_t      new_group;
 
+        // Take the reset pins straight to the distribution register in test mode
         in_reset = !rst_dist;
-        rst_dist = rst_sync2;
+        rst_dist = test_mode ? rst_n : rst_sync2;
         rst_sync2 = rst_sync1;
         rst_sync1 = rst_n;
 
-        handshake_reset = !core_cfg_sync2;
+        handshake_reset = test_mode ? !cfg_rst_n : !core_cfg_sync2;
         core_cfg_sync2 = core_cfg_sync1;
         core_cfg_sync1 = cfg_rst_n;
 

@@ -135,6 +135,7 @@ module kanyemba_cfu_tb;
         .rst_n            (rst_n),
         .cfg_clk          (cfg_clk),
         .cfg_rst_n        (cfg_rst_n),
+        .test_mode        (test_mode),
         .map_valid        (map_valid),
         .map_rd           (map_rd),
         .map_rs1          (map_rs1),
@@ -219,6 +220,8 @@ module kanyemba_cfu_tb;
         bit [7:0][31:0]    retire_value;
         bit [7:0]          expect_mask;
         bit [7:0]          expect_folded;
+        bit                drive_reset;
+        bit                reset_level;
     } step_t;
 
     typedef struct packed {
@@ -632,6 +635,9 @@ module kanyemba_cfu_tb;
             map_imm[32*s +: 32] = st.slots[s].imm;
         end
         rob_recover = st.recover;
+        if (st.drive_reset) begin
+            rst_n = st.reset_level;
+        end
         drive_retire(st);
         if (st.expect_mask != 8'h00) begin
             expect_by_cycle[cycle] = {st.expect_mask, st.expect_folded};
@@ -1304,6 +1310,46 @@ module kanyemba_cfu_tb;
         wait_cycles(12);
         csr_read(4'd1, exp_fold_count, 1'b1);
         csr_read(4'd2, exp_clear_count, 1'b1);
+
+        // Access the counters while they count, each request raised as soon as csr_ack is low
+        $display("cycle %0d: back-to-back counter accesses in traffic", cycle);
+        g_src_low = 1;
+        g_src_high = 8;
+        g_dst_low = 1;
+        g_dst_high = 8;
+        g_valid = 100;
+        g_constant = 40;
+        mode = MODE_RANDOM;
+        wait_cycles(20);
+        /* verilator unroll_disable */
+        for (int n = 0; n < 6; n++) begin
+            csr_read_model(4'd1);
+            csr_read_model(4'd2);
+            csr_write_now(4'(1 + n % 2), 32'(n) << (5 * n));
+            csr_read_model(4'(1 + n % 2));
+            csr_read_model(4'd0);
+        end
+        mode = MODE_IDLE;
+        wait_cycles(12);
+        csr_read(4'd1, exp_fold_count, 1'b1);
+        csr_read(4'd2, exp_clear_count, 1'b1);
+    endtask
+
+    // Write at once, clear of the cfg_clk edges
+    task automatic csr_write_now(input bit [3:0] addr, input bit [31:0] value);
+        realtime since;
+        since = $realtime - last_cfg_edge;
+        if (since < 0.3 || since > 4.7) begin
+            #(0.6);
+        end
+        raise_request(1'b1, addr, value);
+        wait_ack(1'b1);
+        if (csr_rdata !== 32'h0) begin
+            fail($sformatf("write to register %0d returned %h", addr, csr_rdata));
+        end
+        csr_req = 1'b0;
+        wait_ack(1'b0);
+        $display("cycle %0d: wrote register %0d = %h", cycle, addr, value);
     endtask
 
     // Retirement writes to every row in each cycle of a window
@@ -1614,6 +1660,10 @@ module kanyemba_cfu_tb;
         csr_read_now(4'd0, 32'h2);
         set_enable(4'hF);
         wait_cycles(20);
+
+        // Core reset against the recovery copy
+        $display("cycle %0d: core reset against the recovery copy", cycle);
+        copy_reset_sweep(-3);
         mode = MODE_IDLE;
     endtask
 
@@ -1667,6 +1717,380 @@ module kanyemba_cfu_tb;
             wait_cycles(12);
             csr_read(4'd1, exp_fold_count, 1'b1);
             csr_read(4'd2, exp_clear_count, 1'b1);
+        end
+    endtask
+
+    // Value of one register in one lane rotation of the table sweep
+    function automatic bit [31:0] sweep_value(int rotation, int r, bit inverted);
+        bit [31:0] v;
+        v = (32'(r) * 32'h9E37_79B9) ^ (32'(rotation + 1) * 32'h85EB_CA6B);
+        v = v ^ (v >> 15) ^ (32'(r) << 27);
+        return inverted ? ~v : v;
+    endfunction
+
+    // Every slot reads x1..x31 from its own table, each entry written by every lane in turn
+    task automatic test_table();
+        step_t st;
+        int    round;
+        int    r;
+        bit    via_rs2;
+        /* verilator unroll_disable */
+        for (int rotation = 0; rotation < 8; rotation++) begin
+            /* verilator unroll_disable */
+            for (int variant = 0; variant < 3; variant++) begin
+                round = 3 * rotation + variant;
+                $display("cycle %0d: table sweep, lane rotation %0d, %s", cycle, rotation,
+                         (variant == 2) ? "unknown entries" : (variant == 1) ? "inverted values" : "values");
+
+                // Write register 8g + j + 1 from slot (j + rotation) mod 8
+                /* verilator unroll_disable */
+                for (int g = 0; g < 4; g++) begin
+                    st = empty_step();
+                    /* verilator unroll_disable */
+                    for (int s = 0; s < 8; s++) begin
+                        r = 8 * g + ((s - rotation + 8) % 8) + 1;
+                        if (r <= 31) begin
+                            st.slots[s] = uop((variant == 2) ? OTHER : ADD, 5'(r), 5'(rnd()), 1'b0, 5'(rnd()), 1'b0,
+                                              sweep_value(rotation, r, variant == 1));
+                        end
+                    end
+                    push(st);
+                end
+                push_empty(6);
+
+                // Read every register once in every slot, through rs1 and rs2 in alternate rounds
+                /* verilator unroll_disable */
+                for (int m = 0; m < 31; m++) begin
+                    st = empty_step();
+                    /* verilator unroll_disable */
+                    for (int t = 0; t < 8; t++) begin
+                        r = (m + t + 24) % 31 + 1;
+                        via_rs2 = (round + t + m) % 2 == 1;
+                        st.slots[t] = uop(ADD, 5'(rnd()), via_rs2 ? 5'(rnd()) : 5'(r), !via_rs2, 5'(r), via_rs2,
+                                          via_rs2 ? rnd() : 32'h0);
+                        st.slots[t].write = 1'b0;
+                    end
+                    st.expect_mask = 8'hFF;
+                    st.expect_folded = (variant == 2) ? 8'h00 : 8'hFF;
+                    push(st);
+                end
+                wait_queue();
+            end
+        end
+    endtask
+
+    // Reads of x1 to x31 that write nothing, through rs1 in even slots and rs2 in odd ones
+    task automatic push_probe_all();
+        step_t st;
+        int    r;
+        /* verilator unroll_disable */
+        for (int group = 0; group < 4; group++) begin
+            st = empty_step();
+            /* verilator unroll_disable */
+            for (int s = 0; s < 8; s++) begin
+                r = group * 8 + s + 1;
+                if (r <= 31) begin
+                    st.slots[s] = uop(ADD, 5'(r), 5'(r), s % 2 == 0, 5'(r), s % 2 == 1, 32'd0);
+                    st.slots[s].write = 1'b0;
+                end
+            end
+            push(st);
+        end
+    endtask
+
+    // Core reset pulse cutting into a recovery copy, with retirement writes and traffic at once
+    task automatic copy_reset_case(int offset, int low_cycles, bit traffic);
+        step_t st;
+        $display("cycle %0d: core reset %0d cycles low at %0d from a recovery, traffic %0d", cycle, low_cycles,
+                 offset, traffic);
+        /* verilator unroll_disable */
+        for (int k = -8; k <= offset + low_cycles + 8; k++) begin
+            st = (traffic || k < offset) ? random_step() : empty_step();
+            st = with_retire(st, k + 8);
+            st.recover = (k == 0);
+            if (k == offset || k == offset + low_cycles) begin
+                st.drive_reset = 1'b1;
+                st.reset_level = (k != offset);
+            end
+            push(st);
+        end
+        push_empty(traffic ? 0 : 6);
+        push_probe_all();
+        /* verilator unroll_disable */
+        for (int k = 0; k < 8; k++) begin
+            push(random_step());
+        end
+        push_empty(6);
+        push_probe_all();
+        wait_queue();
+        enable_shadow = 4'hF;
+    endtask
+
+    // Offsets of the reset pulse from the recovery pulse, eight of them from the first
+    task automatic copy_reset_sweep(int first);
+        int saved_low;
+        int saved_high;
+        saved_low = g_dst_low;
+        saved_high = g_dst_high;
+        g_dst_low = 24;
+        g_dst_high = 31;
+        /* verilator unroll_disable */
+        for (int low = 1; low <= 3; low++) begin
+            /* verilator unroll_disable */
+            for (int offset = first; offset < first + 8; offset++) begin
+                copy_reset_case(offset, low, (offset + low) % 2 == 0);
+            end
+        end
+        g_dst_low = saved_low;
+        g_dst_high = saved_high;
+    endtask
+
+    // Read a register, checked against the model's value at the access
+    task automatic csr_read_model(input bit [3:0] addr);
+        realtime   since;
+        bit [31:0] value;
+        since = $realtime - last_cfg_edge;
+        if (since < 0.3 || since > 4.7) begin
+            #(0.6);
+        end
+        raise_request(1'b0, addr, rnd());
+        wait_ack(1'b1);
+        value = csr_rdata;
+        csr_req = 1'b0;
+        wait_ack(1'b0);
+        $display("cycle %0d: read register %0d = %h, model %h", cycle, addr, value, exp_rdata);
+        if (value !== exp_rdata) begin
+            fail($sformatf("register %0d read %h, model %h", addr, value, exp_rdata));
+        end
+    endtask
+
+    // Resets from the pins, with the synchronizers bypassed
+    task automatic test_testmode();
+        step_t st;
+        g_src_low = 1;
+        g_src_high = 31;
+        g_dst_low = 1;
+        g_dst_high = 31;
+        g_valid = 100;
+        g_other = 3;
+        retire_burst = 8;
+        seed_registers();
+        mode = MODE_RANDOM;
+        wait_cycles(20);
+
+        // Pulse the core reset for one to four cycles in mid-traffic
+        /* verilator unroll_disable */
+        for (int low = 1; low <= 4; low++) begin
+            $display("cycle %0d: test-mode core reset, %0d cycles low", cycle, low);
+            /* verilator unroll_disable */
+            for (int k = 0; k <= low + 8; k++) begin
+                st = with_retire(random_step(), k);
+                if (k == 0 || k == low) begin
+                    st.drive_reset = 1'b1;
+                    st.reset_level = (k != 0);
+                end
+                push(st);
+            end
+            wait_queue();
+            enable_shadow = 4'hF;
+            csr_read_now(4'd0, 32'hF);
+            csr_read_model(4'd1);
+            /* verilator unroll_disable */
+            for (int k = 0; k < 10; k++) begin
+                push(random_step());
+            end
+            st_recover_probe();
+            wait_queue();
+            seed_registers();
+        end
+
+        // Cut recovery copies with the shorter reset path
+        $display("cycle %0d: test-mode core reset against the recovery copy", cycle);
+        copy_reset_sweep(-1);
+
+        // Read against a core reset at several phases of the handshake
+        mode = MODE_IDLE;
+        wait_cycles(12);
+        /* verilator unroll_disable */
+        for (int n = 0; n < 6; n++) begin
+            seed_registers();
+            // Keep both steps clear of the clk and cfg_clk edges
+            @(posedge cfg_clk);
+            #(1.0 + 1.2 * n);
+            $display("cycle %0d: test-mode read against core reset, phase %0d", cycle, n);
+            raise_request(1'b0, 4'd1, rnd());
+            #(0.1 + 0.7 * n);
+            rst_n = 1'b0;
+            fork
+                begin
+                    wait_ack(1'b1);
+                    csr_req = 1'b0;
+                    wait_ack(1'b0);
+                end
+                begin
+                    wait_cycles(3 + n);
+                    rst_n = 1'b1;
+                end
+            join
+            enable_shadow = 4'hF;
+            wait_cycles(6);
+            csr_read_model(4'd1);
+            csr_read_model(4'd0);
+        end
+
+        // Register-port reset in mid-traffic
+        seed_registers();
+        mode = MODE_RANDOM;
+        $display("cycle %0d: test-mode register-port reset in mid-traffic", cycle);
+        @(posedge cfg_clk);
+        #(1.3);
+        cfg_rst_n = 1'b0;
+        @(posedge cfg_clk);
+        #(1.3);
+        cfg_rst_n = 1'b1;
+        @(posedge cfg_clk);
+        #(0.6);
+        csr_read_now(4'd0, 32'h6);
+        mode = MODE_IDLE;
+
+        // Cut writes at each phase, with no traffic so that either outcome is legal
+        /* verilator unroll_disable */
+        for (int n = 0; n < 8; n++) begin
+            $display("cycle %0d: test-mode write cut by register-port reset, phase %0d", cycle, n);
+            @(posedge cfg_clk);
+            #(1.0);
+            raise_request(1'b1, 4'd2, 32'(n + 100));
+            #(0.5 + 1.5 * n);
+            cfg_rst_n = 1'b0;
+            @(posedge cfg_clk);
+            #(1.0);
+            csr_req = 1'b0;
+            @(posedge cfg_clk);
+            #(1.3);
+            cfg_rst_n = 1'b1;
+            @(posedge cfg_clk);
+            #(0.6);
+            csr_read_model(4'd2);
+        end
+
+        // Leave test mode and reset through the synchronizers again
+        $display("cycle %0d: leave test mode", cycle);
+        test_mode = 1'b0;
+        mode = MODE_RANDOM;
+        wait_cycles(10);
+        /* verilator unroll_disable */
+        for (int k = 0; k <= 12; k++) begin
+            st = with_retire(random_step(), k);
+            if (k == 0 || k == 2) begin
+                st.drive_reset = 1'b1;
+                st.reset_level = (k != 0);
+            end
+            push(st);
+        end
+        wait_queue();
+        enable_shadow = 4'hF;
+        csr_read_now(4'd0, 32'hF);
+        st_recover_probe();
+        wait_queue();
+        mode = MODE_IDLE;
+    endtask
+
+    // Register some steps after r, wrapping within x1..x31
+    function automatic bit [4:0] reg_after(int r, int steps);
+        return 5'((r - 1 + steps) % 31 + 1);
+    endfunction
+
+    // Word add of one source and an immediate, through rs1 or rs2
+    function automatic uop_t add_source(bit [4:0] rd, bit [4:0] rs, bit via_rs2, bit [31:0] imm);
+        uop_t u;
+        if (via_rs2) begin
+            u = uop(ADDW, rd, 5'(rnd()), 1'b0, rs, 1'b1, rnd());
+        end else begin
+            u = uop(ADDW, rd, rs, 1'b1, 5'(rnd()), 1'b0, imm);
+        end
+        return u;
+    endfunction
+
+    // One window source read in slot t, with a chain that ends at level 3
+    task automatic window_case(int t, int r, int distance, int level, int n);
+        step_t    st;
+        int       b;
+        int       lane;
+        int       other_slot;
+        int       chain;
+        bit       via_rs2;
+        bit [4:0] other;
+        bit [4:0] result;
+        b = (level - distance + 1 > 0) ? level - distance + 1 : 0;
+        lane = level + (n / 8) % (8 - level);
+        via_rs2 = ((n >> 1) ^ (n >> 3)) & 1;
+        other = reg_after(r, 4);
+        other_slot = (lane < 7) ? lane + 1 : lane - level - 1;
+
+        // Write r at the chosen level in the chosen lane, and a level-0 operand beside it
+        st = empty_step();
+        /* verilator unroll_disable */
+        for (int i = 0; i <= level; i++) begin
+            if (i == 0) begin
+                st.slots[lane - level] = uop(ADDW, (level == 0) ? 5'(r) : reg_after(r, 8 * level), 5'd0, 1'b0,
+                                             5'd0, 1'b0, rnd());
+            end else begin
+                st.slots[lane - level + i] = add_source((i == level) ? 5'(r) : reg_after(r, 8 * (level - i)),
+                                                        reg_after(r, 8 * (level - i + 1)), ((n >> 3) + i) % 2 == 1, rnd());
+            end
+        end
+        st.slots[other_slot] = uop(ADDW, other, 5'd0, 1'b0, 5'd0, 1'b0, rnd());
+        push(st);
+        push_empty(distance - 1);
+
+        // Read r and the operand in slot t, then chain on it up to level 3
+        st = empty_step();
+        result = reg_after(r, 12);
+        st.slots[t] = uop(ADDW, result, via_rs2 ? other : 5'(r), 1'b1, via_rs2 ? 5'(r) : other, 1'b1, rnd());
+        chain = (t + 3 - b > 7) ? 7 - t : 3 - b;
+        /* verilator unroll_disable */
+        for (int i = 1; i <= chain; i++) begin
+            st.slots[t + i] = add_source(reg_after(result, 3 * i), reg_after(result, 3 * (i - 1)),
+                                         ((n >> 3) + t + i) % 2 == 0, rnd());
+        end
+        st.expect_mask = 8'(((1 << (chain + 1)) - 1) << t);
+        st.expect_folded = st.expect_mask;
+        push(st);
+
+        // Read the reader's result in every slot at distances 1 and 2, so that every tile uses its level
+        /* verilator unroll_disable */
+        for (int follow = 0; follow < 2; follow++) begin
+            st = empty_step();
+            /* verilator unroll_disable */
+            for (int u = 0; u < 8; u++) begin
+                st.slots[u] = add_source(5'(rnd()), result, (u + (n >> 3) + follow) % 2 == 1, rnd());
+                st.slots[u].write = 1'b0;
+            end
+            st.expect_mask = 8'hFF;
+            st.expect_folded = 8'hFF;
+            push(st);
+        end
+    endtask
+
+    // Every slot reads every register from writers of every level at distances 1 and 2
+    task automatic test_window();
+        int n;
+        n = 0;
+        /* verilator unroll_disable */
+        for (int distance = 1; distance <= 2; distance++) begin
+            /* verilator unroll_disable */
+            for (int level = 0; level < 4; level++) begin
+                $display("cycle %0d: window sweep, writer level %0d at distance %0d", cycle, level, distance);
+                /* verilator unroll_disable */
+                for (int r = 1; r <= 31; r++) begin
+                    /* verilator unroll_disable */
+                    for (int t = 0; t < 8; t++) begin
+                        window_case(t, r, distance, level, n);
+                        n++;
+                    end
+                    wait_queue();
+                end
+            end
         end
     endtask
 
@@ -1730,6 +2154,7 @@ module kanyemba_cfu_tb;
         for (int s = 0; s < 8; s++) begin
             rob_epoch[s] = 0;
         end
+        test_mode = (test == "testmode");
         start_reset();
         $display("test %s seed %0d clk period %0.3f ns", test, seed, period_ns);
         case (test)
@@ -1741,6 +2166,11 @@ module kanyemba_cfu_tb;
             "recovery": test_recovery();
             "reset": test_reset();
             "random": test_random();
+            "sweep": begin
+                test_table();
+                test_window();
+            end
+            "testmode": test_testmode();
             default: fail($sformatf("unknown test %s", test));
         endcase
         mode = MODE_IDLE;

@@ -33,6 +33,7 @@ module cfu_model_depth_test;
             .rst_n            (rst_n),
             .cfg_clk          (cfg_clk),
             .cfg_rst_n        (rst_n),
+            .test_mode        (1'b0),
             .map_valid        (map_valid),
             .map_rd           (map_rd),
             .map_rs1          (map_rs1),
