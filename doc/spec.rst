@@ -348,3 +348,186 @@ The 3% drop limit is shared between the levels because their drops add.
 Each tile may drop 0.75% and the top grid 2.25%.
 The sign-off tool measures drop at the workload's power, so the limits it applies are
 these shares divided by 1.25, 0.6% in the tile and 1.8% at the top.
+
+Slot tile budgets
+-----------------
+
+Every path that crosses a tile edge is split between the launching side, the top's
+wiring and the capturing side, and the three shares add up to the 1,000 ps period.
+Port delays count from the mean clock arrival at the tile's own registers, so a budget
+stays valid once the clock tree is built.
+The estimates assume repeated M5 to M7 wires at about 45 ps per 100 um, a clock-to-output
+of about 60 ps and a setup of about 20 ps at SS.
+
+.. list-table:: Tile port budgets in the functional mode
+   :header-rows: 1
+
+   * - Ports
+     - Launched or captured by
+     - Delay at the tile pin
+     - Left inside the tile
+   * - ``grp_*``, ``slot_imm``, ``slot_branch``, ``slot_trap``
+     - R0 in the west strip
+     - 350 ps input
+     - 620 ps
+   * - ``n0_in`` to ``n3_in``
+     - R2 to R5 of another tile
+     - 350 ps input
+     - 620 ps
+   * - ``restore_*``
+     - retirement-side table read in the south strip
+     - 450 ps input
+     - 520 ps
+   * - ``flush``, ``fold_enable``, ``scan_enable``, ``scan_in``
+     - south-strip registers and scan ports
+     - 300 ps input
+     - 670 ps
+   * - ``rst_n``
+     - the tile's reset distribution register
+     - 250 ps input
+     - 720 ps
+   * - ``slot_id``
+     - tie cells
+     - 100 ps input
+     - 870 ps
+   * - ``n0_out`` to ``n3_out``, ``out_*``, ``scan_out``
+     - next level stage in every tile, or R7 in the east strip
+     - 850 ps output
+     - 120 ps
+
+The group reaches all eight tiles from R0 in the west strip, up to about 330 um away.
+R0's clock-to-output (60 ps), about 150 ps of repeated wire, 40 ps for the branches and
+100 ps for the detour through the gaps come to 350 ps.
+A tile drives its lane of N0 to N3 straight from R2 to R5 with 120 ps to its pin, and the
+top has 230 ps for a trunk of up to about 250 um with nine pins, so the capturing tile gets
+the same 350 ps input delay as for the group.
+R6 drives ``out_*`` with 120 ps to the pin, which leaves the top 820 ps for the shared gaps
+and the materialize logic.
+The copy reads row *r* through a four-way select (about 150 ps) and up to 200 um of wire
+(about 100 ps) after its counter's clock-to-output, about 310 ps in all.
+In the shift mode every clock runs at 10 ns, ``scan_in`` and ``scan_out`` get 4.5 ns and the
+other ports 4.0 ns.
+
+Floorplan
+---------
+
+The eight tiles stand in two columns of four around a vertical spine channel.
+The west column is mirrored about the vertical axis, so every tile faces the spine with
+its inner edge.
+Rows are paired, and the upper row of each pair is mirrored about the horizontal axis, so
+that the two rows of a pair face each other across one shared gap.
+The orientations are N and FS in the east column and FN and S in the west.
+Slots 2k and 2k + 1 share row k, the even slot in the west column, because the order by
+rows gives the shortest wires from the strips' ports to the tiles (265,553 net-um against
+302,185 for the order by columns, in the first top placement).
+
+.. list-table:: Regions of the top level
+   :header-rows: 1
+
+   * - Region
+     - Width
+     - Contents
+   * - West strip
+     - 8 um
+     - ``map_*`` pins and R0
+   * - Spine
+     - 12 um
+     - trunks of N0 to N3 and their repeaters
+   * - Shared gaps, two
+     - 10 um
+     - the group's fields to the tiles' facing edges, the tiles' outcomes to the east strip
+   * - East strip
+     - 8 um
+     - materialize logic, event counting, R7, ``dsp_*`` pins
+   * - South strip
+     - 12 um
+     - retirement-side table, recovery copy, register port, ``rob_*``, ``csr_*``, clock, reset and scan pins
+   * - North margin
+     - 2 um
+     - outline only
+
+With a tile of width *W* and height *H*, the die is 2 *W* + 28 um wide and 4 *H* + 34 um
+tall, so a die 1.6 times as wide as tall needs *W* = 3.2 *H* + 13.2 um.
+The scan netlist of the tile has about 4,813 um2 of cells, which at 52% utilization needs a
+core of about 9,256 um2.
+Both conditions together give a tile of 183.168 x 53.190 um (189 rows) and a die of about
+394.3 x 246.8 um.
+The plan's outline of 320 x 200 um assumed 26,000 cells a tile, and the tile came out at
+about 40,000 (see the run record Window depth study).
+
+Each tile routes M1 to M6.
+The top routes signals up to M7, and M7 is its only signal layer over a tile.
+M7 runs vertically, which is why the spine is vertical and the tiles are wide.
+Horizontal top-level wires use only the gaps and the strips.
+
+.. list-table:: Tile pins
+   :header-rows: 1
+
+   * - Place
+     - Layers
+     - Ports
+   * - Inner edge
+     - M4 and M6
+     - bits 32 to 16 of every lane of ``n0_in`` to ``n3_in`` and ``n0_out`` to ``n3_out``, ``clk``
+   * - Corridor, the inner 45 um of the tile
+     - M6 shapes under the top's M7 trunks
+     - bits 15 to 0 of every lane of the same networks
+   * - Facing edge
+     - M5
+     - scan ports, ``rst_n``, ``slot_id``, ``flush``, ``fold_enable``, ``restore_*``, ``out_*``, ``grp_*``, ``slot_*``
+   * - M6 straps
+     - M6
+     - ``VDD`` and ``VSS``
+
+An M7 trunk over a tile cannot turn down to the inner edge, because M6 and below belong to
+the tile and M8 carries power.
+The network bits served from the corridor therefore have their pins right under the trunk
+positions, so that a trunk drops a via straight onto its pin.
+Each network bit has a column of eight M7 tracks, one a lane.
+The tile's own lane leaves on an M6 bar across all eight tracks, because the lane that a
+tile drives depends on the slot it is placed in, and the top drops a via onto it from the
+trunk of lane *s* in tile *s* only.
+The corridor trunks of the two columns carry the same nets, so the top joins each pair
+once across the spine in a gap or a strip.
+
+The spine carries 544 trunks (bits 32 to 16 of 32 lanes) on M3, M5 and M7, about 768 free
+tracks in 12 um, and each corridor carries 512 trunks on about 622 free M7 tracks (first
+top placement, ``scripts/track_count.tcl``).
+
+Power grid
+----------
+
+Each tile has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6.
+The top carries M7 straps down to the tile pins, kept off the spine and the corridors, and
+an M8 and M9 mesh that carries only power.
+Supply enters only at the package's bump array, which is fixed at a 50 um pitch with
+centres at (25 + 50 *i*, 25 + 50 *j*) um from the die's lower-left corner, VDD where
+*i* + *j* is even and VSS where it is odd.
+Because the array is fixed, the eight tile instances land differently on it.
+Each bump is assumed to land on a 16 um square pad on M9, which feeds every M9 strap of its
+net within the pad at the pad's centre and 6 um either side.
+This pad footprint is an assumption of this specification, not a figure from the package
+team.
+
+The tile's own drop is measured with feeds only at the M6 points where the top's M7
+straps land, taken from the worst instance, so that the tile's M6 drop under the
+strap-light corridor is counted in the tile.
+The drop in each instance is the top grid's drop at its pins plus the tile's own drop
+scaled to that instance's power.
+
+Verification
+------------
+
+The reference model (``model/cfu_model.sv``) follows this specification and the interface
+document at the ports, with ``WINDOW_DEPTH`` as a parameter.
+The self-checking testbench (``tb/kanyemba_cfu_tb.sv``) compares every defined output with
+the model in every cycle.
+Its sustained run is the peak-power workload: full groups every cycle, every slot foldable,
+distinct destinations, operands alternating between complementary bit patterns, and
+sources from the table, the capture register, N3 at the lookup, every forwarded distance
+and in-group chains.
+The other runs cover every source distance at its boundaries, levels 3 and 4, chains that
+start in an earlier group, representability, the materialize rule, enable changes in
+mid-traffic, recovery in mid-traffic and back to back, each reset alone in mid-traffic,
+resets in test mode, a sweep of the tables, and an access in the first cycle after each
+reset.

@@ -3,40 +3,59 @@
 
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-passed=0
-failed=0
-failures=()
+rm -f build/ci/*.status
 
-# Run one named step and keep its log
+# Run one named step, keep its log and record its outcome
 step() {
     local name=$1
     shift
-    echo "ci: $name ..."
+    echo "ci: $name started"
     local start=$SECONDS
     if "$@" >"build/ci/$name.log" 2>&1; then
-        passed=$((passed + 1))
+        echo "pass $((SECONDS - start))" >"build/ci/$name.status"
         echo "ci: $name passed in $((SECONDS - start)) s"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "ci: $name FAILED in $((SECONDS - start)) s, last lines of build/ci/$name.log:"
-        tail -n 30 "build/ci/$name.log" | sed 's/^/    /'
+        echo "fail $((SECONDS - start))" >"build/ci/$name.status"
+        echo "ci: $name FAILED in $((SECONDS - start)) s"
     fi
 }
 
-step lock signoff lock
-step function_top signoff run signoff/kanyemba_cfu.toml --only lock,design,bench,mutants --out build/signoff_ci/kanyemba_cfu
-step function_tile signoff run signoff/cfu_tile.toml --only lock,design,bench --out build/signoff_ci/cfu_tile
-step model make model-test
-step tile_place make tile-place tile-timing TILE_THREADS=8
-step early_tile signoff run signoff/cfu_tile.toml --early build/cfu_tile/3_place.odb --out build/signoff_ci/cfu_tile_early
-step top_synth make top-synth
-step early_top signoff run signoff/kanyemba_cfu.toml --early build/kanyemba_cfu/1_synth.v --out build/signoff_ci/kanyemba_cfu_early
-step floorplan_rules make check-floorplan CHECK_LEVELS=cfu_tile
-step floorplan_rules_bad make check-floorplan-bad
+# Function checks, on the RTL alone
+function_lane() {
+    step lock signoff lock
+    step function_top signoff run signoff/kanyemba_cfu.toml --only lock,design,bench,mutants -j 4 --out build/signoff_ci/kanyemba_cfu
+    step function_tile signoff run signoff/cfu_tile.toml --only lock,design,bench -j 4 --out build/signoff_ci/cfu_tile
+    step model make model-test THREADS=4
+}
 
+# Flow of both levels through placement, and the checks on them
+flow_lane() {
+    step tile_place make tile-place tile-timing tile-abstract TILE_THREADS=8
+    step early_tile signoff run signoff/cfu_tile.toml --early build/cfu_tile/3_place.odb -j 4 --out build/signoff_ci/cfu_tile_early
+    step floorplan_rules_bad make check-floorplan-bad
+    step top_place make -f flow/kanyemba_cfu/rules.mk top-place top-timing TOP_THREADS=8
+    step early_top signoff run signoff/kanyemba_cfu.toml --early build/kanyemba_cfu/3_place.odb -j 4 --out build/signoff_ci/kanyemba_cfu_early
+    step floorplan_rules make check-floorplan
+}
+
+function_lane &
+function_pid=$!
+flow_lane &
+flow_pid=$!
+wait $function_pid $flow_pid
+
+# Print the failed logs and the tally
+passed=0
+failed=0
+for status in build/ci/*.status; do
+    name=$(basename "$status" .status)
+    if grep -q "^pass" "$status"; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        echo "ci: last lines of build/ci/$name.log"
+        tail -n 30 "build/ci/$name.log" | sed 's/^/    /'
+    fi
+done
 echo "$passed passed, $failed failed"
-if [ $failed -ne 0 ]; then
-    echo "ci: failed steps: ${failures[*]}"
-    exit 1
-fi
+test $failed -eq 0
