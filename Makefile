@@ -29,5 +29,11 @@ model-test:
 
 # Per-level flows
 -include flow/cfu_tile/rules.mk
--include flow/kanyemba_cfu/rules.mk
 -include flow/check.mk
+
+# Run the top's flow in a make of its own, because its rules export their settings and a
+# value taken before the tile is built would reach every later step
+TOP_TARGETS := top-synth top-floorplan top-pins top-taps top-pdn top-place top-timing top-tracks top-picture
+.PHONY: $(TOP_TARGETS)
+$(TOP_TARGETS):
+	$(MAKE) -f flow/kanyemba_cfu/rules.mk $@

@@ -28,6 +28,7 @@ module cfu_known_table (
             localparam [1:0] ROW      = REGISTER[4:3];
             localparam [2:0] LANE     = REGISTER[2:0];
 
+            wire       restore_hit = capture_restore & (capture_row == ROW);
             reg [7:0]  match;
             reg [7:0]  select;
             reg [32:0] write_data;
@@ -38,21 +39,22 @@ module cfu_known_table (
             // Select the highest writer of the group, or this entry's restore lane
             always @* begin
                 for (slot = 0; slot < 8; slot = slot + 1)
-                    match[slot] = writer_valid[slot] & (writer_rd[5*slot +: 5] == REGISTER) & ~flush & ~capture_restore;
+                    match[slot] = writer_valid[slot] & (writer_rd[5*slot +: 5] == REGISTER) & ~capture_restore;
                 for (slot = 0; slot < 8; slot = slot + 1) begin
                     younger = 1'b0;
                     for (other = slot + 1; other < 8; other = other + 1)
                         younger = younger | match[other];
                     select[slot] = match[slot] & ~younger;
                 end
-                select[LANE] = select[LANE] | (capture_restore & (capture_row == ROW));
+                select[LANE] = select[LANE] | restore_hit;
                 write_data = 33'd0;
                 for (slot = 0; slot < 8; slot = slot + 1)
                     write_data = write_data | ({33{select[slot]}} & capture_lanes[33*slot +: 33]);
             end
 
-            // Gate the entry's clock, opening it in reset to clear the known bit
-            wire write_enable = (|select) | ~rst_n;
+            // Gate the entry's clock, opening it in reset to clear the known bit. A flush drops the
+            // group writes at the enable alone, so that the late flush stays off the data bits.
+            wire write_enable = ((|match) & ~flush) | restore_hit | ~rst_n;
             wire gated_clk;
 
             cfu_clock_gate u_gate (
@@ -73,8 +75,22 @@ module cfu_known_table (
         end
     endgenerate
 
-    // Read the own slot's two sources
-    assign read_entry_a = entries[33*read_reg_a +: 33];
-    assign read_entry_b = entries[33*read_reg_b +: 33];
+    // Read the own slot's two sources through one-hot selects, which spread the load of the late
+    // register numbers over 32 lines
+    reg [32:0] entry_a;
+    reg [32:0] entry_b;
+    integer    register;
+
+    always @* begin
+        entry_a = 33'd0;
+        entry_b = 33'd0;
+        for (register = 0; register < 32; register = register + 1) begin
+            entry_a = entry_a | ({33{read_reg_a == register[4:0]}} & entries[33*register +: 33]);
+            entry_b = entry_b | ({33{read_reg_b == register[4:0]}} & entries[33*register +: 33]);
+        end
+    end
+
+    assign read_entry_a = entry_a;
+    assign read_entry_b = entry_b;
 
 endmodule

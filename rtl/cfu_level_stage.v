@@ -44,10 +44,13 @@ module cfu_level_stage #(
     assign operand_b_next = {operand_b[40] & ~take_b, operand_b[39:33], picked_b};
 
     // Execute when the slot's level is reached
+    wire execute = valid & cand & (level == LEVEL_CODE);
+
     wire [31:0] alu_result;
     wire        alu_representable;
 
     cfu_rename_alu u_alu (
+        .enable        (execute),
         .op_class      (op_class),
         .operand_a     (picked_a[31:0]),
         .operand_b     (picked_b[31:0]),
@@ -55,9 +58,9 @@ module cfu_level_stage #(
         .representable (alu_representable)
     );
 
-    wire execute = valid & cand & (level == LEVEL_CODE);
-    wire folded  = execute & picked_a[32] & picked_b[32] & alu_representable;
+    // Merge with the incoming result, since the ALU gives zero when not executing
+    wire folded = picked_a[32] & picked_b[32] & alu_representable;
 
-    assign result_next = execute ? {folded, alu_result} : result_in;
+    assign result_next = {folded, alu_result} | ({33{~execute}} & result_in);
 
 endmodule

@@ -88,6 +88,17 @@ module cfu_lookup #(
         end
     end
 
+    // Decode each source register one-hot, which spreads the load of the late source numbers
+    reg [511:0] source_register;
+    integer     source;
+    integer     register;
+
+    always @* begin
+        for (source = 0; source < 16; source = source + 1)
+            for (register = 0; register < 32; register = register + 1)
+                source_register[32*source+register] = (source_rs[5*source +: 5] == register[4:0]);
+    end
+
     // Read each source's window writer from the map, in parallel with the group search
     wire [31:0] map_ge1 = map_ge[31:0];
     wire [31:0] map_ge2 = map_ge[63:32];
@@ -95,15 +106,14 @@ module cfu_lookup #(
 
     reg [15:0] window_excluded;
     reg [47:0] window_ge;
-    integer    source;
     integer    step;
 
     always @* begin
         for (source = 0; source < 16; source = source + 1) begin
-            window_excluded[source] = map_excluded[source_rs[5*source +: 5]];
-            window_ge[3*source]     = map_ge1[source_rs[5*source +: 5]];
-            window_ge[3*source+1]   = map_ge2[source_rs[5*source +: 5]];
-            window_ge[3*source+2]   = map_ge3[source_rs[5*source +: 5]];
+            window_excluded[source] = |(source_register[32*source +: 32] & map_excluded);
+            window_ge[3*source]     = |(source_register[32*source +: 32] & map_ge1);
+            window_ge[3*source+1]   = |(source_register[32*source +: 32] & map_ge2);
+            window_ge[3*source+2]   = |(source_register[32*source +: 32] & map_ge3);
         end
     end
 
@@ -119,32 +129,42 @@ module cfu_lookup #(
         end
     end
 
-    // Chain levels through the group, one thermometer rung per level
+    // Chain levels through the group, one thermometer rung per level. The last rung reads the
+    // second rung through two-edge paths, which keeps the rung chain at three AND-OR levels.
     reg [7:0]  bad;
     reg [23:0] floor_ge;
+    reg [7:0]  floor_ge3;
     reg [63:0] edges;
+    reg [63:0] paths;
     reg [7:0]  ge1;
     reg [7:0]  ge2;
     reg [7:0]  ge3;
     reg [7:0]  ge4;
     integer    reader;
     integer    rung;
+    integer    middle;
 
     always @* begin
         for (reader = 0; reader < 8; reader = reader + 1) begin
             bad[reader] = ~grp_valid[reader] | ~class_enabled[reader] | source_excluded[2*reader] | source_excluded[2*reader+1];
             for (rung = 0; rung < 3; rung = rung + 1)
                 floor_ge[3*reader+rung] = bad[reader] | source_ge[6*reader+rung] | source_ge[6*reader+3+rung];
+            floor_ge3[reader]    = floor_ge[3*reader+2];
             edges[8*reader +: 8] = group_select[16*reader +: 8] | group_select[16*reader+8 +: 8];
         end
+        for (reader = 0; reader < 8; reader = reader + 1) begin
+            paths[8*reader +: 8] = 8'd0;
+            for (middle = 0; middle < 8; middle = middle + 1)
+                paths[8*reader +: 8] = paths[8*reader +: 8] | ({8{edges[8*reader+middle]}} & edges[8*middle +: 8]);
+        end
         for (reader = 0; reader < 8; reader = reader + 1)
-            ge1[reader] = floor_ge[3*reader] | (|edges[8*reader +: 8]);
+            ge1[reader] = floor_ge[3*reader] | has_group[2*reader] | has_group[2*reader+1];
         for (reader = 0; reader < 8; reader = reader + 1)
             ge2[reader] = floor_ge[3*reader+1] | (|(edges[8*reader +: 8] & ge1));
         for (reader = 0; reader < 8; reader = reader + 1)
             ge3[reader] = floor_ge[3*reader+2] | (|(edges[8*reader +: 8] & ge2));
         for (reader = 0; reader < 8; reader = reader + 1)
-            ge4[reader] = bad[reader] | (|(edges[8*reader +: 8] & ge3));
+            ge4[reader] = bad[reader] | (|(edges[8*reader +: 8] & floor_ge3)) | (|(paths[8*reader +: 8] & ge2));
     end
 
     genvar g;
@@ -158,72 +178,93 @@ module cfu_lookup #(
     assign own_cand  = group_cand[slot_id];
     assign own_level = group_level[2*slot_id +: 2];
 
-    // Plan the own slot's operands
-    wire [4:0] own_rs_a = grp_rs1[5*slot_id +: 5];
-    wire [4:0] own_rs_b = grp_rs2[5*slot_id +: 5];
+    // Decode each register's ready source and window pick from the map, ahead of the group fields
+    localparam SOURCES = 17 + 8 * WINDOW_DEPTH + 1;
 
-    reg [81:0] own_operands;
-    reg [1:0]  own_window_take;
+    reg [32*SOURCES-1:0] register_plan;
+    integer              lane;
+    integer              net;
+
+    always @* begin
+        for (register = 0; register < 32; register = register + 1) begin
+            register_plan[SOURCES*register] = ~map_valid[register];
+            for (lane = 0; lane < 8; lane = lane + 1) begin
+                register_plan[SOURCES*register+1+lane] = map_from_n3[register] & (map_slot[3*register +: 3] == lane[2:0]);
+                register_plan[SOURCES*register+9+lane] = map_from_capture[register] & (map_slot[3*register +: 3] == lane[2:0]);
+            end
+            register_plan[SOURCES*register+17] = map_forward[register] & (map_plan_level[2*register +: 2] == 2'd0);
+            for (net = 0; net < WINDOW_DEPTH; net = net + 1)
+                for (lane = 0; lane < 8; lane = lane + 1)
+                    register_plan[SOURCES*register+18+8*net+lane] = map_forward[register]
+                                                                   & (map_plan_level[2*register +: 2] == 2'd0)
+                                                                   & (map_plan_net[2*register +: 2] == net[1:0])
+                                                                   & (map_slot[3*register +: 3] == lane[2:0]);
+        end
+    end
+
+    // Plan the own slot's operands
+    reg [81:0]               own_operands;
+    reg [1:0]                own_window_take;
     reg [16*WINDOW_DEPTH-1:0] own_window_select;
-    reg [4:0]  own_rs;
-    reg [7:0]  own_group;
-    reg        own_in_group;
-    reg        own_constant;
-    reg        own_window;
-    reg        own_from_n3;
-    reg        own_from_capture;
-    reg [2:0]  own_slot;
-    reg [31:0] constant_value;
-    reg [32:0] ready;
-    reg        window_pending;
-    reg [1:0]  window_level;
-    reg [1:0]  window_net;
-    reg        pending;
-    reg [6:0]  plan;
-    integer    q;
-    integer    own_src;
-    integer    lane;
-    integer    net;
+    reg [31:0]               own_register;
+    reg [7:0]                own_group;
+    reg                      own_in_group;
+    reg                      own_constant;
+    reg [SOURCES-1:0]        own_plan;
+    reg [2:0]                own_slot;
+    reg [31:0]               constant_value;
+    reg [32:0]               window_value;
+    reg [32:0]               ready;
+    reg                      window_pending;
+    reg [1:0]                window_level;
+    reg [1:0]                window_net;
+    reg                      pending;
+    reg [6:0]                plan;
+    integer                  q;
+    integer                  own_src;
 
     always @* begin
         own_window_take   = 2'd0;
         own_window_select = {16*WINDOW_DEPTH{1'b0}};
         for (q = 0; q < 2; q = q + 1) begin
             own_src      = 2 * slot_id + q;
-            own_rs       = (q == 0) ? own_rs_a : own_rs_b;
+            own_register = source_register[32*own_src +: 32];
             own_group    = group_select[8*own_src +: 8];
             own_in_group = has_group[own_src];
             own_constant = ~source_used[own_src];
 
-            // Read the map entry of the own source
-            own_window       = map_valid[own_rs];
-            own_from_n3      = map_from_n3[own_rs];
-            own_from_capture = map_from_capture[own_rs];
-            own_slot         = map_slot[3*own_rs +: 3];
-            window_pending   = map_forward[own_rs];
-            window_level     = map_plan_level[2*own_rs +: 2];
-            window_net       = map_plan_net[2*own_rs +: 2];
+            // Read the map entry of the own source through its one-hot register
+            own_plan       = {SOURCES{1'b0}};
+            own_slot       = 3'd0;
+            window_pending = 1'b0;
+            window_level   = 2'd0;
+            window_net     = 2'd0;
+            for (register = 0; register < 32; register = register + 1) begin
+                own_plan       = own_plan | ({SOURCES{own_register[register]}} & register_plan[SOURCES*register +: SOURCES]);
+                own_slot       = own_slot | ({3{own_register[register]}} & map_slot[3*register +: 3]);
+                window_pending = window_pending | (own_register[register] & map_forward[register]);
+                window_level   = window_level | ({2{own_register[register]}} & map_plan_level[2*register +: 2]);
+                window_net     = window_net | ({2{own_register[register]}} & map_plan_net[2*register +: 2]);
+            end
 
             constant_value = 32'd0;
             if (q == 1 && !grp_use_rs2[slot_id])
                 constant_value = slot_imm;
 
-            // Take a ready value from a constant, the table, N3 or the capture register
-            ready = {33{own_constant}} & {1'b1, constant_value};
+            // Take a ready value from the table, N3 or the capture register, then gate it by the group search
             if (q == 0)
-                ready = ready | ({33{~own_constant & ~own_in_group & ~own_window}} & table_entry_a);
+                window_value = {33{own_plan[0]}} & table_entry_a;
             else
-                ready = ready | ({33{~own_constant & ~own_in_group & ~own_window}} & table_entry_b);
+                window_value = {33{own_plan[0]}} & table_entry_b;
             for (lane = 0; lane < 8; lane = lane + 1) begin
-                ready = ready | ({33{~own_constant & ~own_in_group & own_from_n3 & (own_slot == lane[2:0])}} & n3_in[33*lane +: 33]);
-                ready = ready | ({33{~own_constant & ~own_in_group & own_from_capture & (own_slot == lane[2:0])}} & capture_lanes[33*lane +: 33]);
+                window_value = window_value | ({33{own_plan[1+lane]}} & n3_in[33*lane +: 33]);
+                window_value = window_value | ({33{own_plan[9+lane]}} & capture_lanes[33*lane +: 33]);
             end
+            ready = ({33{own_constant}} & {1'b1, constant_value}) | ({33{~own_constant & ~own_in_group}} & window_value);
 
             // Select the lane of a window writer picked at level 0
-            own_window_take[q] = ~own_constant & ~own_in_group & window_pending & (window_level == 2'd0);
-            for (net = 0; net < WINDOW_DEPTH; net = net + 1)
-                for (lane = 0; lane < 8; lane = lane + 1)
-                    own_window_select[8*WINDOW_DEPTH*q+8*net+lane] = own_window_take[q] & (window_net == net[1:0]) & (own_slot == lane[2:0]);
+            own_window_take[q] = ~own_constant & ~own_in_group & own_plan[17];
+            own_window_select[8*WINDOW_DEPTH*q +: 8*WINDOW_DEPTH] = {8*WINDOW_DEPTH{~own_constant & ~own_in_group}} & own_plan[18 +: 8*WINDOW_DEPTH];
 
             // Plan a pending operand as the level and network to pick it from
             pending = ~own_constant & (own_in_group | window_pending);

@@ -1,12 +1,13 @@
 // Parallel-prefix adder
 
 module cfu_prefix_adder #(
-    parameter WIDTH = 33
+    parameter WIDTH = 32
 ) (
     input  wire [WIDTH-1:0] addend_a,
     input  wire [WIDTH-1:0] addend_b,
     input  wire             carry_in,
-    output wire [WIDTH-1:0] sum
+    output wire [WIDTH-1:0] sum,
+    output wire             carry_top
 );
 
     localparam STEPS = $clog2(WIDTH);
@@ -47,5 +48,8 @@ module cfu_prefix_adder #(
     wire [WIDTH-1:0] carry = {group_generate[WIDTH*STEPS +: WIDTH-1], carry_in};
 
     assign sum = propagate ^ carry;
+
+    // Give the carry into the top bit for the overflow check
+    assign carry_top = carry[WIDTH-1];
 
 endmodule

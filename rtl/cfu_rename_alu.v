@@ -1,6 +1,7 @@
 // Rename ALU
 
 module cfu_rename_alu (
+    input  wire        enable,
     input  wire [3:0]  op_class,
     input  wire [31:0] operand_a,
     input  wire [31:0] operand_b,
@@ -27,21 +28,24 @@ module cfu_rename_alu (
     wire word     = is_addw | is_subw | is_sllw | is_srlw | is_sraw;
     wire sign_a   = operand_a[31];
 
-    // Add or subtract on 33 bits, enough for two sign-extended words
-    wire [32:0] addend_a = {sign_a, operand_a};
-    wire [32:0] addend_b = {33{subtract}} ^ {operand_b[31], operand_b};
-    wire [32:0] sum;
+    // Add or subtract on 32 bits
+    wire [31:0] addend_b = {32{subtract}} ^ operand_b;
+    wire [31:0] sum;
+    wire        carry_top;
 
     cfu_prefix_adder #(
-        .WIDTH (33)
+        .WIDTH (32)
     ) u_adder (
-        .addend_a (addend_a),
-        .addend_b (addend_b),
-        .carry_in (subtract),
-        .sum      (sum)
+        .addend_a  (operand_a),
+        .addend_b  (addend_b),
+        .carry_in  (subtract),
+        .sum       (sum),
+        .carry_top (carry_top)
     );
 
-    wire sum_fits = (sum[32] == sum[31]);
+    // Check for signed overflow with the carry into bit 31 as the select, since it arrives last. With
+    // a carry in, the carry out matches it when either top bit is set, and without one, when not both are.
+    wire sum_fits = carry_top ? (operand_a[31] | addend_b[31]) : ~(operand_a[31] & addend_b[31]);
 
     // Shift left on 32 bits; a wide amount leaves zero
     wire [4:0]  amount     = operand_b[4:0];
@@ -62,25 +66,30 @@ module cfu_rename_alu (
     // SRL of a negative value fits only unshifted or shifted by 33 or more
     wire        right_fits = ~sign_a | ~(|operand_b[5:0]) | (wide & (|amount));
 
-    // Select the result
-    wire take_sum   = is_add | is_sub | is_addw | is_subw;
-    wire take_left  = is_sll | is_sllw;
-    wire take_right = is_srl | is_sra | is_srlw | is_sraw;
+    // Select the result one-hot, with every select decoded from the class and the enable ahead of the operands
+    wire take_sum   = enable & (is_add | is_sub | is_addw | is_subw);
+    wire take_left  = enable & (is_sll | is_sllw);
+    wire take_right = enable & (is_srl | is_sra | is_srlw | is_sraw);
+    wire take_and   = enable & is_and;
+    wire take_or    = enable & is_or;
+    wire take_xor   = enable & is_xor;
 
-    assign result = ({32{take_sum}} & sum[31:0])
+    assign result = ({32{take_sum}} & sum)
                   | ({32{take_left}} & left)
                   | ({32{take_right}} & right)
-                  | ({32{is_and}} & (operand_a & operand_b))
-                  | ({32{is_or}} & (operand_a | operand_b))
-                  | ({32{is_xor}} & (operand_a ^ operand_b));
+                  | ({32{take_and}} & (operand_a & operand_b))
+                  | ({32{take_or}} & (operand_a | operand_b))
+                  | ({32{take_xor}} & (operand_a ^ operand_b));
 
-    assign representable = ((is_add | is_sub) & sum_fits)
-                         | (is_sll & left_fits)
-                         | (is_srl & right_fits)
-                         | is_sra
-                         | word
-                         | is_and
-                         | is_or
-                         | is_xor;
+    // Grade the representable result the same way
+    wire check_sum   = enable & (is_add | is_sub);
+    wire check_left  = enable & is_sll;
+    wire check_right = enable & is_srl;
+    wire always_fits = enable & (is_sra | word | is_and | is_or | is_xor);
+
+    assign representable = (check_sum & sum_fits)
+                          | (check_left & left_fits)
+                          | (check_right & right_fits)
+                          | always_fits;
 
 endmodule

@@ -52,24 +52,42 @@ module cfu_writer_map #(
             reg         from_n3;
             reg         from_capture;
 
+            reg  [7:0]  match;
+            reg  [7:0]  youngest;
+            reg         younger;
             reg         hit;
             reg  [2:0]  hit_slot;
             reg  [1:0]  hit_level;
+            reg  [2:0]  hit_ge;
             reg         hit_cand;
             integer     writer;
+            integer     other;
 
-            // Find the group's highest writer of this register
+            // Find the group's highest writer of this register, one-hot, from the group fields alone
             always @* begin
-                hit      = 1'b0;
-                hit_slot = 3'd0;
+                for (writer = 0; writer < 8; writer = writer + 1)
+                    match[writer] = write_valid[writer] & (write_rd[5*writer +: 5] == REGISTER);
                 for (writer = 0; writer < 8; writer = writer + 1) begin
-                    if (write_valid[writer] && write_rd[5*writer +: 5] == REGISTER) begin
-                        hit      = 1'b1;
-                        hit_slot = writer[2:0];
-                    end
+                    younger = 1'b0;
+                    for (other = writer + 1; other < 8; other = other + 1)
+                        younger = younger | match[other];
+                    youngest[writer] = match[writer] & ~younger;
                 end
-                hit_level = write_level[2*hit_slot +: 2];
-                hit_cand  = write_cand[hit_slot];
+                hit = |match;
+            end
+
+            // Pick its level and candidacy in one AND-OR level after the lookup
+            always @* begin
+                hit_slot  = 3'd0;
+                hit_level = 2'd0;
+                hit_ge    = 3'd0;
+                hit_cand  = 1'b0;
+                for (writer = 0; writer < 8; writer = writer + 1) begin
+                    hit_slot  = hit_slot | ({3{youngest[writer]}} & writer[2:0]);
+                    hit_level = hit_level | ({2{youngest[writer]}} & write_level[2*writer +: 2]);
+                    hit_ge    = hit_ge | ({3{youngest[writer]}} & {&write_level[2*writer +: 2], write_level[2*writer+1], |write_level[2*writer +: 2]});
+                    hit_cand  = hit_cand | (youngest[writer] & write_cand[writer]);
+                end
             end
 
             // Grade the held writer one distance further on
@@ -97,7 +115,7 @@ module cfu_writer_map #(
                 end else if (hit) begin
                     valid        <= 1'b1;
                     excluded     <= ~hit_cand;
-                    ge           <= {&hit_level, hit_level[1], |hit_level};
+                    ge           <= hit_ge;
                     forward      <= 1'b1;
                     from_n3      <= 1'b0;
                     from_capture <= 1'b0;

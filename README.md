@@ -26,8 +26,8 @@ clocks before the clock tree.
 | Core clock, tile | 1.0 GHz, setup slack at least 0 | WNS -162.2 ps, TNS -120.6 ns, after placement | Tile placement, second pass, 6148131 |
 | Core clock, top | 1.0 GHz, setup slack at least 0 | WNS -286.4 ps, TNS -201.8 ns, after placement | Top placement, second pass, ecd1399 |
 | Hold | at least 0 at SS and FF | tile +30.0 ps, top -9.4 ps, at SS with ideal clocks; FF not run | same runs |
-| Latency, west input register to east output register | at most 8 cycles | 7 cycles | bench run `test=workload` |
-| Throughput | one group a cycle | 1.000 group a cycle | bench run `test=workload` |
+| Latency, west input register to east output register | at most 8 cycles | 7 cycles | bench run `test=workload`, eb76f21 |
+| Throughput | one group a cycle | 1.000 group a cycle | bench run `test=workload`, eb76f21 |
 | `map_*` input delay | 400 ps | met, +104.2 ps worst over all input ports | Top placement, second pass |
 | `dsp_*` output delay | 450 ps | met, +90.2 ps worst over all output ports | Top placement, second pass |
 | `rob_*` input delay | 550 ps | met, within the input ports above | Top placement, second pass |
