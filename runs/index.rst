@@ -74,6 +74,7 @@ Records of the runs that decided something:
 - Window depth study
 - Tile placement, first pass
 - Tile placement, second pass
+- Tile synthesis, long-path fixes
 - Top placement, first pass
 - Top placement, second pass
 - Mutants, first run

@@ -50,8 +50,10 @@ The testbench's mutant score is below the sign-off bar (see `signoff/pending`).
 
 Both levels are floorplanned and placed on the designed floorplan at 1.0 GHz, with scan
 chains stitched, and neither meets the clock yet.
-The tile misses by about 160 ps in the lookup, the level stages and the writer map, which
-needs RTL changes named in the run record Tile placement, second pass.
+The tile misses by about 160 ps in the lookup, the level stages and the writer map after
+placement of commit 97363ab.
+The RTL of commit 6e610f1 shortens those paths by 40 to 115 ps at synthesis, and has not
+been placed yet (run record Tile synthesis, long-path fixes).
 The top misses by about 290 ps on the networks between tiles and the group broadcast.
 The cells are about 55% over the plan's 26,000 a tile, within the locked ceilings.
 
