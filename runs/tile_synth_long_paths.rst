@@ -17,8 +17,9 @@ Yosys proved the new ``cfu_lookup`` (depth 2), ``cfu_level_stage`` with its ALU 
 2, by induction) equal to the previous RTL.
 The table was not proved equal: in a cycle where the core reset and ``flush`` are both
 active an entry may now keep a writer's value bits, while its known bit is still cleared.
-The bench passes, and the mutant check passes with three survivors in all modules and two
-in control logic (``signoff run ... --only design,bench,mutants``).
+The bench passes, and the mutant check passes with 28 of 30 caught over all modules and 18
+of 20 in control logic (``signoff run signoff/kanyemba_cfu.toml --only
+design,bench,mutants -j 4``).
 
 Slack at synthesis, SS, no wires, per stage as ``flow/cfu_tile/timing.tcl`` reports it:
 
