@@ -26,6 +26,8 @@ check-floorplan:
 	done; \
 	exit $$status
 
-# Damage a copy of the placed tile, and succeed only when the check fails on it
+# Damage a copy of each placed level, and succeed only when the check fails on it
 check-floorplan-bad:
-	$(CHECK_ENV) bash tests/cases/check_floorplan_bad/run.sh
+	@set -e; for level in $(CHECK_LEVELS); do \
+	    $(CHECK_ENV) CHECK_TOP_ODB=$(CHECK_TOP_ODB) bash tests/cases/check_floorplan_bad/run.sh $$level; \
+	done

@@ -1,19 +1,28 @@
 #!/bin/bash
-# Floorplan check on a damaged tile
+# Floorplan check on a damaged level
 
 cd "$(dirname "$0")/../../.."
-source_odb=${CHECK_TILE_ODB:-build/cfu_tile/3_place.odb}
+level=${1:-cfu_tile}
+if [ "$level" = cfu_tile ]; then
+    source_odb=${CHECK_TILE_ODB:-build/cfu_tile/3_place.odb}
+    damage=damage_tile.tcl
+    expected=expected_failures_tile.txt
+else
+    source_odb=${CHECK_TOP_ODB:-build/kanyemba_cfu/3_place.odb}
+    damage=damage_top.tcl
+    expected=expected_failures_top.txt
+fi
 floorplan_odb=${CHECK_TILE_FLOORPLAN_ODB:-build/cfu_tile/2_floorplan.odb}
-work=${CHECK_BUILD:-build/check}/bad
+work=${CHECK_BUILD:-build/check}/bad_$level
 threads=${CHECK_THREADS:-2}
 case_dir=tests/cases/check_floorplan_bad
 mkdir -p "$work"
 rm -f "$work/3_place.odb"
 
-# Damage a copy of the placed tile
+# Damage a copy of the placed level
 echo "bad case: damaging a copy of $source_odb"
 if ! DAMAGE_INPUT=$source_odb DAMAGE_OUTPUT=$work/3_place.odb \
-    openroad -exit -no_init -threads "$threads" $case_dir/damage_tile.tcl >"$work/damage.log" 2>&1; then
+    openroad -exit -no_init -threads "$threads" $case_dir/$damage >"$work/damage.log" 2>&1; then
     echo "bad case: FAILED, the damage script did not run:"
     tail -n 20 "$work/damage.log"
     exit 1
@@ -22,7 +31,7 @@ grep "^damage:" "$work/damage.log"
 
 # Run the check, which must fail
 echo "bad case: checking $work/3_place.odb"
-CHECK_LEVEL=cfu_tile CHECK_ODB=$work/3_place.odb CHECK_FLOORPLAN_ODB=$floorplan_odb \
+CHECK_LEVEL=$level CHECK_ODB=$work/3_place.odb CHECK_FLOORPLAN_ODB=$floorplan_odb \
     openroad -exit -no_init -threads "$threads" scripts/check_floorplan.tcl >"$work/check.log" 2>&1
 status=$?
 grep -E "^(check|rule):|^FLOORPLAN CHECK" "$work/check.log"
@@ -40,9 +49,9 @@ while read -r name; do
         echo "bad case: rule '$name' did not fail"
         missing=$((missing + 1))
     fi
-done <$case_dir/expected_failures.txt
+done <$case_dir/$expected
 if [ $missing -ne 0 ] || ! grep -q "^FLOORPLAN CHECK FAIL$" "$work/check.log"; then
     echo "bad case: FAILED"
     exit 1
 fi
-echo "bad case: passed, the check exits $status on the damaged tile"
+echo "bad case: passed, the check exits $status on the damaged $level"
