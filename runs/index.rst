@@ -48,6 +48,16 @@ Overflow and DRC counts come from routing, which no run has reached yet.
      - not routed
      - not routed
      - about 4,813 (scan netlist)
+   * - Both levels on the long-path RTL, tile
+     - 6e610f1
+     - tile
+     - placement
+     - -115.3
+     - -61.4
+     - 28.0
+     - not routed
+     - not routed
+     - about 4,700 (scan netlist)
    * - Top placement, first pass
      - 335677a
      - top
@@ -68,6 +78,16 @@ Overflow and DRC counts come from routing, which no run has reached yet.
      - not routed
      - not routed
      - 4,386
+   * - Both levels on the long-path RTL, top
+     - 6e610f1
+     - top
+     - placement
+     - -200.3
+     - -95.8
+     - -10.5
+     - not routed
+     - not routed
+     - 3,886
 
 Records of the runs that decided something:
 
@@ -77,5 +97,6 @@ Records of the runs that decided something:
 - Tile synthesis, long-path fixes
 - Top placement, first pass
 - Top placement, second pass
+- Both levels on the long-path RTL
 - Mutants, first run
 - Mutants, second run

@@ -440,9 +440,10 @@ proc check_tile {} {
     # Find the flops and the scan types that the swap uses
     say "checking scan"
     set swap flow/cfu_tile/scan_swap.tcl
-    set drives [setting $swap {regexp \{\^DFFHQNx\((\[[0-9]+\])\)_ASAP7}]
     set scan_family [setting $swap {findMaster (SDF[A-Z]+)x\$\{drive\}}]
-    set scan_pattern "^${scan_family}x${drives}_ASAP7_75t_\[A-Z\]+\$"
+
+    # Accept every drive of the scan family, since timing repair resizes the swapped flops
+    set scan_pattern "^${scan_family}x\[0-9\]+_ASAP7_75t_\[A-Z\]+\$"
     set flops {}
     set plain {}
     set gates 0
@@ -459,7 +460,7 @@ proc check_tile {} {
         }
     }
     set total [expr {[llength $flops] + [llength $plain]}]
-    rule "every flop is a scan flop $scan_family${drives}" \
+    rule "every flop is a scan flop $scan_family" \
         "[llength $plain] plain of $total[expr {[llength $plain] ? ", first [lindex $plain 0]" : ""}]" \
         [expr {[llength $flops] > 0 && [llength $plain] == 0}]
     say "$gates integrated clock gates, not counted as flops"

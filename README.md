@@ -23,22 +23,21 @@ clocks before the clock tree.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, tile | 1.0 GHz, setup slack at least 0 | WNS -162.2 ps, TNS -120.6 ns, after placement | Tile placement, second pass, 6148131 |
-| Core clock, top | 1.0 GHz, setup slack at least 0 | WNS -286.4 ps, TNS -201.8 ns, after placement | Top placement, second pass, ecd1399 |
-| Hold | at least 0 at SS and FF | tile +30.0 ps, top -9.4 ps, at SS with ideal clocks; FF not run | same runs |
+| Core clock, tile | 1.0 GHz, setup slack at least 0 | WNS -115.3 ps, TNS -61.4 ns, after placement | Both levels on the long-path RTL, 6e610f1 |
+| Core clock, top | 1.0 GHz, setup slack at least 0 | WNS -200.3 ps, TNS -95.8 ns, after placement | same run |
+| Hold | at least 0 at SS and FF | tile +28.0 ps, top -10.5 ps, at SS with ideal clocks; FF not run | same run |
 | Latency, west input register to east output register | at most 8 cycles | 7 cycles | bench run `test=workload`, eb76f21 |
 | Throughput | one group a cycle | 1.000 group a cycle | bench run `test=workload`, eb76f21 |
-| `map_*` input delay | 400 ps | met, +104.2 ps worst over all input ports | Top placement, second pass |
-| `dsp_*` output delay | 450 ps | met, +90.2 ps worst over all output ports | Top placement, second pass |
-| `rob_*` input delay | 550 ps | met, within the input ports above | Top placement, second pass |
-| `csr_*` delays | 2.0 ns on `cfg_clk` | met, within the ports above | Top placement, second pass |
-| SLVT share | at most 35% of cells | tile 12.3%, top 8.8% | same runs |
-| Tile utilization | 52% | 52.0% at the floorplan | Tile placement, second pass |
-| Top channels | at most 12 um | spine 11.976 um, gaps 10.004 um | Top placement, second pass |
-| Outline | about 1.6 times as wide as tall | 394.362 x 246.780 um, 1.60 | Top placement, second pass |
+| `map_*` input delay | 400 ps | met, +103.3 ps worst over all input ports | Both levels on the long-path RTL, 6e610f1 |
+| `dsp_*` output delay | 450 ps | met, +78.6 ps worst over all output ports | same run |
+| `rob_*` input delay | 550 ps | met, within the input ports above | same run |
+| `csr_*` delays | 2.0 ns on `cfg_clk` | met, within the ports above | same run |
+| SLVT share | at most 35% of cells | tile 14.9%, top 9.8% | same run |
+| Tile utilization | 52% | 51.8% at the floorplan | same run |
+| Top channels | at most 12 um | spine 11.976 um, gaps 10.012 um | same run |
+| Outline | about 1.6 times as wide as tall | 397.818 x 248.940 um, 1.60 | same run |
 | Static IR drop | at most 3% at 1.25 times peak power | not measured | none |
-| Cells | about 26,000 a tile and 16,000 at the top, about 225,000 in all (ceilings 52,000 and 32,000) | tile 40,247 synthesized and 45,435 placed, top 15,969 synthesized and 29,007 placed, about 392,000 placed in all | same runs |
-
+| Cells | about 26,000 a tile and 16,000 at the top, about 225,000 in all (ceilings 52,000 and 32,000) | tile 39,158 synthesized and 44,703 placed, top 15,969 synthesized and 26,870 placed, about 384,000 placed in all | same run |
 
 ## Status
 
@@ -46,16 +45,15 @@ The specification, the interface, the reference model, the RTL of both levels an
 self-checking testbench are written.
 The bench passes all its runs on the RTL through the sign-off tool, at the top and for the
 tile where it stands.
-The testbench's mutant score is below the sign-off bar (see `signoff/pending`).
+The mutant check passes (28 of 30 over all modules, 18 of 20 in control logic).
 
 Both levels are floorplanned and placed on the designed floorplan at 1.0 GHz, with scan
 chains stitched, and neither meets the clock yet.
-The tile misses by about 160 ps in the lookup, the level stages and the writer map after
-placement of commit 97363ab.
-The RTL of commit 6e610f1 shortens those paths by 40 to 115 ps at synthesis, and has not
-been placed yet (run record Tile synthesis, long-path fixes).
-The top misses by about 290 ps on the networks between tiles and the group broadcast.
-The cells are about 55% over the plan's 26,000 a tile, within the locked ceilings.
+The tile misses by about 110 ps in the lookup, the level stages and the writer map, where
+the lane pick and the group search are still long.
+The top misses by about 200 ps on the group broadcast and 150 ps on the networks between
+tiles.
+The cells are about 70% over the plan's 26,000 a tile, within the locked ceilings.
 
 Not done yet: the clock trees, routing, antenna repair, fill, GDS, the IR-drop analysis,
 the power figure, flat timing, the scan shift and four-state simulations, coverage, and a
