@@ -31,3 +31,15 @@ check-floorplan-bad:
 	@set -e; for level in $(CHECK_LEVELS); do \
 	    $(CHECK_ENV) CHECK_TOP_ODB=$(CHECK_TOP_ODB) bash tests/cases/check_floorplan_bad/run.sh $$level; \
 	done
+
+.PHONY: check-pins check-pins-bad
+
+# M6 pin shapes of the tile floorplan clear of each other's end keep-out
+check-pins:
+	bash tests/cases/pin_rules/run.sh
+
+# The same check on a copy with one stub added beside a lane input, which must find it
+check-pins-bad:
+	@status=0; bash tests/cases/pin_rules/run.sh --bad || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "check-pins-bad: the check gave $$status on a bad input, not 1"; exit 1; fi; \
+	echo "check-pins-bad: the check failed on the bad input"

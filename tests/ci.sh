@@ -38,6 +38,8 @@ flow_lane() {
     step early_top signoff run signoff/kanyemba_cfu.toml --early build/kanyemba_cfu/3_place.odb -j 4 --out build/signoff_ci/kanyemba_cfu_early
     step floorplan_rules make check-floorplan
     step floorplan_rules_bad make check-floorplan-bad
+    step pin_rules make check-pins
+    step pin_rules_bad make check-pins-bad
 }
 
 function_lane &

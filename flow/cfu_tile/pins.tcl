@@ -170,7 +170,11 @@ set facing_count [llength $facing_order]
 
 # Place the corridor shapes: one column of eight M7 trunk positions for each network and bit, lane
 # inputs as short M6 stubs on two alternating tracks, the tile's own lane as one M6 bar across all
-# eight, since the lane it drives depends on the slot it is placed in
+# eight, since the lane it drives depends on the slot it is placed in.
+# The two stub tracks and the bar keep a free track between them. On adjacent tracks, 32 nm apart, each
+# stub's line end reached into its neighbour's end keep-out on M6 (EOLKEEPOUT, 32.25 nm to the side),
+# which no route can mend: 471 of the 1,062 markers left after the seventh pass of the tile's first
+# detailed route were M6 end keep-outs.
 set m7_pitch [expr {round(0.064 * $dbu)}]
 set m7_offset [expr {round(0.016 * $dbu)}]
 set m6_pitch [expr {round(0.064 * $dbu)}]
@@ -188,13 +192,18 @@ foreach pair $corridor_outputs {
         error "pins: corridor full at n${network} bit $bit"
     }
 
-    # Find three adjacent free M6 tracks in this group's band
+    # Find five adjacent free M6 tracks in this group's band
     set band [expr {$group % 8}]
     set target [expr {$die_y0 + ($die_y1 - $die_y0) * (2 * $band + 1) / 16}]
     set best ""
     foreach y $m6_rows {
-        if {[lsearch -exact $m6_rows [expr {$y + $m6_pitch}]] < 0} continue
-        if {[lsearch -exact $m6_rows [expr {$y + 2 * $m6_pitch}]] < 0} continue
+        set free 1
+        for {set step 1} {$step <= 4} {incr step} {
+            if {[lsearch -exact $m6_rows [expr {$y + $step * $m6_pitch}]] < 0} {
+                set free 0
+            }
+        }
+        if {!$free} continue
         if {$best eq "" || abs($y - $target) < abs($best - $target)} {
             set best $y
         }
@@ -205,17 +214,25 @@ foreach pair $corridor_outputs {
 
     for {set lane 0} {$lane < 8} {incr lane} {
         set x [expr {$trunk_x0 + $lane * $m7_pitch}]
-        set y [expr {$best + ($lane % 2) * $m6_pitch}]
+        set y [expr {$best + ($lane % 2) * 2 * $m6_pitch}]
         add_pin_shape "n${network}_in\[[expr {33 * $lane + $bit}]\]" M6 [expr {$x - $stub_half}] \
             [expr {$y - $m6_width / 2}] [expr {$x + $stub_half}] [expr {$y + $m6_width / 2}]
         incr corridor_count
     }
-    set y [expr {$best + 2 * $m6_pitch}]
+    set y [expr {$best + 4 * $m6_pitch}]
     add_pin_shape "n${network}_out\[$bit\]" M6 [expr {$trunk_x0 - $stub_half}] [expr {$y - $m6_width / 2}] \
         [expr {$trunk_x0 + 7 * $m7_pitch + $stub_half}] [expr {$y + $m6_width / 2}]
     incr corridor_count
     incr group
 }
+
+# Stop on two M6 pin shapes that lie in each other's end keep-out, which the router cannot mend
+source flow/cfu_tile/pin_rules.tcl
+set keepout_pairs [m6_keepout_pairs]
+if {[llength $keepout_pairs] > 0} {
+    error "pins: [llength $keepout_pairs] pairs of M6 pin shapes in each other's end keep-out, first [lindex $keepout_pairs 0]"
+}
+puts "pins: no two M6 pin shapes in each other's end keep-out"
 
 # Promote the M6 straps to supply pins
 foreach net_name {VDD VSS} {

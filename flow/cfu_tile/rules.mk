@@ -16,7 +16,7 @@ TILE_COMMON = flow/cfu_tile/setup.tcl flow/cfu_tile/design_setup.tcl constraints
 TILE_SYNTH_SETTINGS = $(TILE_BUILD)/digest/synth_settings.txt
 TILE_SYNTH_INPUTS = $(TILE_RTL) flow/cfu_tile/config.mk $(TILE_SYNTH_SETTINGS) constraints/cfu_tile_func.sdc
 TILE_FLOORPLAN_INPUTS = $(TILE_BUILD)/1_synth.v $(TILE_COMMON) flow/cfu_tile/floorplan.tcl flow/cfu_tile/scan_swap.tcl \
-    flow/cfu_tile/pdn.tcl flow/cfu_tile/pins.tcl scripts/tile_lef_obs.py
+    flow/cfu_tile/pdn.tcl flow/cfu_tile/pins.tcl flow/cfu_tile/pin_rules.tcl scripts/tile_lef_obs.py
 TILE_PLACE_INPUTS = $(TILE_BUILD)/2_floorplan.odb $(TILE_COMMON) flow/cfu_tile/place_global.tcl flow/cfu_tile/port_cells.tcl \
     flow/cfu_tile/scan_stitch.tcl flow/cfu_tile/place.tcl
 TILE_CTS_INPUTS = $(TILE_BUILD)/3_place.odb $(TILE_COMMON) flow/cfu_tile/cts.tcl flow/cfu_tile/threshold.tcl

@@ -27,10 +27,14 @@ inner 45 um of the tile, and their pins are M6 shapes right under the trunk posi
 Each network and bit gets a column of eight M7 tracks, one for each lane, and one spare track
 before the next column.
 The 64 columns start 2 um from the inner edge and end before 39 um.
-In its column, the input of lane *j* is an M6 stub 0.08 um long under track *j*, on one of two
-adjacent M6 tracks so that neighbouring stubs keep their spacing.
-The tile's own lane leaves on an M6 bar that spans all eight tracks on a third M6 track, because
+In its column, the input of lane *j* is an M6 stub 0.08 um long under track *j*, on the first M6
+track of its band for even *j* and the third for odd *j*, so that neighbouring stubs keep their
+spacing.
+The tile's own lane leaves on an M6 bar that spans all eight tracks on the fifth M6 track, because
 the lane that a tile drives depends on the slot it is placed in.
+The second and fourth tracks stay free: on adjacent tracks, 32 nm apart, each stub's line end lies
+in its neighbour's end keep-out (M6 EOLKEEPOUT reaches 32.25 nm to the side), which no route can
+mend. The floorplan stops on any such pair of pin shapes.
 The top drops a via from the trunk of lane *s* onto that bar in tile *s*, and the other seven
 trunks pass over it.
 The columns sit in eight bands spread over the tile's height, clear of the M6 straps.
@@ -46,7 +50,7 @@ corridor pins land on the top's M7 tracks.
 | Inner edge places on a 53 um edge, M4 and M6 every other free track | 889 | 613 pins | 69% |
 | Facing edge places on a 183 um edge, M5 every free track | 3,417 | 358 pins | 10% |
 | M7 tracks in one corridor, 45 um at 0.064 um | 703 | 512 trunks, 576 tracks with spares | 73% of the tracks for trunks |
-| M6 tracks under the corridor columns | 3 per band, 8 bands | 576 shapes | clear of the straps |
+| M6 tracks under the corridor columns | 5 per band, 8 bands | 576 shapes | clear of the straps |
 
 The spine carries the 544 trunks of bits 32 to 16 (17 bits of 32 lanes), plus `clk` and the
 south-strip signals that reach the inner edge.
