@@ -20,6 +20,10 @@ set_case_analysis 0 [get_ports test_mode]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4.0 [all_outputs]
 
+# Slew limit of the standard cells, set on the whole design so that it also holds at the tile's pins, whose timing
+# view has none (the view's setup at an input is a single value, whatever the slew)
+set_max_transition 320 [current_design]
+
 # Derates
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -427,6 +427,10 @@ The orientations are N and FS in the east column and FN and S in the west.
 Slots 2k and 2k + 1 share row k, the even slot in the west column.
 Ordered by rows, each slot's own fields come from the row of ``map_*`` ports beside it, and
 the odd slots, all in the east column, can take the group from the east copy of R0.
+``FOLD_ENABLE`` is held twice, in the same cycle, once for tiles 0 to 3 and once for tiles 4 to
+7, and each register stands in its row pair's gap beside the spine, since the 107 um between the
+gaps beside the spine leave no place for a repeater on any net but the level networks'.
+Both take every write and reset alike, and the read returns the first.
 
 .. list-table:: Regions of the top level
    :header-rows: 1
@@ -442,7 +446,8 @@ the odd slots, all in the east column, can take the group from the east copy of 
      - trunks of N0 to N3 and their repeaters
    * - Shared gaps, two
      - 10 um
-     - the group's fields to the tiles' facing edges, the tiles' outcomes to the east strip
+     - the group's fields to the tiles' facing edges, the tiles' outcomes to the east strip, the
+       east copy of R0 and the two ``FOLD_ENABLE`` registers
    * - East strip
      - 8 um
      - materialize logic, event counting, R7, ``dsp_*`` pins

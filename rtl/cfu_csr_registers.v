@@ -10,14 +10,19 @@ module cfu_csr_registers (
     input  wire [3:0]  fold_events,
     input  wire [3:0]  clear_events,
     output reg  [31:0] read_value,
-    output wire [3:0]  fold_enable
+    output wire [3:0]  fold_enable_low,
+    output wire [3:0]  fold_enable_high
 );
 
     localparam ADDR_FOLD_ENABLE = 4'd0;
     localparam ADDR_FOLD_COUNT = 4'd1;
     localparam ADDR_CLEAR_COUNT = 4'd2;
 
+    // FOLD_ENABLE, with one copy for tiles 0 to 3 and one for tiles 4 to 7, so that each can sit
+    // beside its row pair's pins. Both take every write and reset alike, so they always hold the same
+    // value; keep on both blocks stops synthesis from merging them.
     reg  [3:0]  fold_enable_q;
+    reg  [3:0]  fold_enable_high_q;
     reg  [31:0] fold_count;
     reg  [31:0] clear_count;
 
@@ -25,16 +30,12 @@ module cfu_csr_registers (
     wire write_fold_count = access_valid & access_write & (access_addr == ADDR_FOLD_COUNT);
     wire write_clear_count = access_valid & access_write & (access_addr == ADDR_CLEAR_COUNT);
 
-    // Update the registers
+    // Update the counters
     always @(posedge clk) begin
         if (!rst_n) begin
-            fold_enable_q <= 4'hF;
             fold_count <= 32'd0;
             clear_count <= 32'd0;
         end else begin
-            if (write_fold_enable) begin
-                fold_enable_q <= access_wdata[3:0];
-            end
             if (write_fold_count) begin
                 fold_count <= access_wdata;
             end else begin
@@ -48,7 +49,28 @@ module cfu_csr_registers (
         end
     end
 
-    assign fold_enable = fold_enable_q;
+    // FOLD_ENABLE for tiles 0 to 3 and the read value
+    (* keep *)
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            fold_enable_q <= 4'hF;
+        end else if (write_fold_enable) begin
+            fold_enable_q <= access_wdata[3:0];
+        end
+    end
+
+    // Copy of FOLD_ENABLE for tiles 4 to 7
+    (* keep *)
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            fold_enable_high_q <= 4'hF;
+        end else if (write_fold_enable) begin
+            fold_enable_high_q <= access_wdata[3:0];
+        end
+    end
+
+    assign fold_enable_low = fold_enable_q;
+    assign fold_enable_high = fold_enable_high_q;
 
     // Select the read value
     always @* begin

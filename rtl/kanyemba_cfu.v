@@ -80,7 +80,8 @@ module kanyemba_cfu (
     wire [3:0]   east_trap;
     wire [127:0] east_imm;
 
-    wire [3:0]   fold_enable;
+    wire [3:0]   fold_enable_low;
+    wire [3:0]   fold_enable_high;
     wire         flush;
     wire         restore_valid;
     wire [1:0]   restore_row;
@@ -178,7 +179,7 @@ module kanyemba_cfu (
         .scan_enable   (scan_enable),
         .scan_in       (scan_in[1:0]),
         .scan_out      (scan_out[1:0]),
-        .fold_enable   (fold_enable),
+        .fold_enable   (fold_enable_low),
         .grp_valid     (grp_valid),
         .grp_rd        (grp_rd),
         .grp_rs1       (grp_rs1),
@@ -226,7 +227,7 @@ module kanyemba_cfu (
         .scan_enable   (scan_enable),
         .scan_in       (scan_in[3:2]),
         .scan_out      (scan_out[3:2]),
-        .fold_enable   (fold_enable),
+        .fold_enable   (fold_enable_low),
         .grp_valid     (east_valid),
         .grp_rd        (east_rd),
         .grp_rs1       (east_rs1),
@@ -274,7 +275,7 @@ module kanyemba_cfu (
         .scan_enable   (scan_enable),
         .scan_in       (scan_in[5:4]),
         .scan_out      (scan_out[5:4]),
-        .fold_enable   (fold_enable),
+        .fold_enable   (fold_enable_low),
         .grp_valid     (grp_valid),
         .grp_rd        (grp_rd),
         .grp_rs1       (grp_rs1),
@@ -322,7 +323,7 @@ module kanyemba_cfu (
         .scan_enable   (scan_enable),
         .scan_in       (scan_in[7:6]),
         .scan_out      (scan_out[7:6]),
-        .fold_enable   (fold_enable),
+        .fold_enable   (fold_enable_low),
         .grp_valid     (east_valid),
         .grp_rd        (east_rd),
         .grp_rs1       (east_rs1),
@@ -370,7 +371,7 @@ module kanyemba_cfu (
         .scan_enable   (scan_enable),
         .scan_in       (scan_in[9:8]),
         .scan_out      (scan_out[9:8]),
-        .fold_enable   (fold_enable),
+        .fold_enable   (fold_enable_high),
         .grp_valid     (grp_valid),
         .grp_rd        (grp_rd),
         .grp_rs1       (grp_rs1),
@@ -418,7 +419,7 @@ module kanyemba_cfu (
         .scan_enable   (scan_enable),
         .scan_in       (scan_in[11:10]),
         .scan_out      (scan_out[11:10]),
-        .fold_enable   (fold_enable),
+        .fold_enable   (fold_enable_high),
         .grp_valid     (east_valid),
         .grp_rd        (east_rd),
         .grp_rs1       (east_rs1),
@@ -466,7 +467,7 @@ module kanyemba_cfu (
         .scan_enable   (scan_enable),
         .scan_in       (scan_in[13:12]),
         .scan_out      (scan_out[13:12]),
-        .fold_enable   (fold_enable),
+        .fold_enable   (fold_enable_high),
         .grp_valid     (grp_valid),
         .grp_rd        (grp_rd),
         .grp_rs1       (grp_rs1),
@@ -514,7 +515,7 @@ module kanyemba_cfu (
         .scan_enable   (scan_enable),
         .scan_in       (scan_in[15:14]),
         .scan_out      (scan_out[15:14]),
-        .fold_enable   (fold_enable),
+        .fold_enable   (fold_enable_high),
         .grp_valid     (east_valid),
         .grp_rd        (east_rd),
         .grp_rs1       (east_rs1),
@@ -647,7 +648,8 @@ module kanyemba_cfu (
         .fold_events  (fold_events),
         .clear_events (clear_events),
         .read_value   (read_value),
-        .fold_enable  (fold_enable)
+        .fold_enable_low  (fold_enable_low),
+        .fold_enable_high (fold_enable_high)
     );
 
 endmodule

@@ -129,6 +129,63 @@ if {[llength $held] == 0} {
 puts [format "place: %d flops of the east copy held east of x %.1f um, %d in gap_low and %d in gap_high" \
     [llength $held] $east_x0 [dict get $held_gaps gap_low] [dict get $held_gaps gap_high]]
 
+# Hold each copy of the fold-enable register in the gap of the four tiles that it drives, at the inner end
+# west of the spine, beside their fold_enable pins.
+# With one register left free, the placer put it in the south strip beside the register port, 190 um below
+# the upper gap, and tiles 4 to 7 got fold_enable with a slew of 1.02 ns and -57.8 ps of setup slack. Held
+# at the lower gap it still missed by 10.3 ps at u_tile_7, since the wire up to the upper gap runs beside the
+# spine, where only N-network repeaters may stand.
+set enable_flops {}
+foreach inst [$block getInsts] {
+    if {[string match u_csr_registers.fold_enable_q* [$inst getName]] || [string match u_csr_registers.fold_enable_high_q* [$inst getName]]} {
+        lappend enable_flops $inst
+    }
+}
+if {[llength $enable_flops] != 8} {
+    error "place: [llength $enable_flops] flops of the fold-enable register and its copy, not 8"
+}
+set enable_x [expr {round(([lindex [dict get $boxes spine] 0] - 3.0) * $dbu)}]
+set enable_gaps {gap_low 0 gap_high 0}
+foreach inst $enable_flops {
+    set loads [tile_loads [[$inst findITerm QN] getNet]]
+    if {[llength $loads] != 4} {
+        error "place: [$inst getName] drives [llength $loads] tile pins, not 4"
+    }
+    set gap ""
+    foreach iterm $loads {
+        set box [$iterm getBBox]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set load_gap ""
+        foreach candidate {gap_low gap_high} {
+            lassign [dict get $boxes $candidate] x0 y0 x1 y1
+            if {$y >= $y0 - 0.5 && $y <= $y1 + 0.5} {
+                set load_gap $candidate
+            }
+        }
+        if {$load_gap eq "" || ($gap ne "" && $load_gap ne $gap)} {
+            error "place: [$inst getName] drives tile pins outside one gap"
+        }
+        set gap $load_gap
+    }
+    lassign [dict get $boxes $gap] x0 y0 x1 y1
+    $inst setLocation $enable_x [expr {round(($y0 + $y1) / 2.0 * $dbu)}]
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+    dict incr enable_gaps $gap
+}
+puts [format "place: fold-enable flops held at x %.1f um, %d in gap_low and %d in gap_high" \
+    [expr {$enable_x / double($dbu)}] [dict get $enable_gaps gap_low] [dict get $enable_gaps gap_high]]
+
+# Give each tie load a tie cell of its own beside it. Synthesis leaves one TIEHI and one TIELO for the whole
+# top, and the slot numbers of all eight tiles then hung on one net each, 570 ps of slew at the tile pins.
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+    set lib_cell [get_lib_cells $cell]
+    if {[llength $lib_cell] == 0} {
+        error "place: no Liberty cell $cell"
+    }
+    repair_tie_fanout -separation 1 [get_name [get_property [lindex $lib_cell 0] library]]/$cell/$port
+}
+
 # Spread the cells around the tiles, timing driven
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 foreach inst $held {

@@ -209,9 +209,14 @@ proc legalize_with_spine {} {
     puts "place: [llength $strays] N-network repeaters pulled into the spine, $outside of [llength $members] still outside"
 }
 
-# Buffer long wires for slew, load and length
+# Buffer long wires for slew, load and length. The functional mode holds scan_enable and test_mode by case
+# analysis, and repair_design leaves a constant net alone: scan_enable reached 3,000 scan inputs at a slew of
+# 31 ns. Release both for the repair, and hold them again after it.
 estimate_parasitics -placement
+set test_ports [get_ports {scan_enable test_mode}]
+unset_case_analysis $test_ports
 repair_design -max_wire_length $::env(MAX_WIRE_UM)
+set_case_analysis 0 $test_ports
 
 # Open the spine to the N-network repeaters alone and legalize
 odb::dbBlockage_destroy $spine_blockage
@@ -221,6 +226,19 @@ check_placement -verbose
 write_db $build_dir/3_2_buffered.odb
 
 # Repair setup with the clocks ideal
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -repair_tns $::env(REPAIR_TNS_PCT) -max_passes $::env(REPAIR_PASSES)
+fence_network_repeaters
+legalize_with_spine
+check_placement -verbose
+
+# Repair slew and setup once more, since pulling repeaters into the spine and the setup repair left slews of
+# up to 510 ps, over the 320 ps limit, at the far ends of long strip nets (u_recovery.copy_row into the
+# retirement-side table read, and restore_value at u_tile_7). A slew repair alone cost 29 ps of setup.
+estimate_parasitics -placement
+repair_design -max_wire_length $::env(MAX_WIRE_UM)
+fence_network_repeaters
+legalize_with_spine
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns $::env(REPAIR_TNS_PCT) -max_passes $::env(REPAIR_PASSES)
 fence_network_repeaters
@@ -245,6 +263,7 @@ set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 puts [format "place: SS setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $setup_wns $setup_tns $hold_wns]
+puts "place: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations at SS"
 
 # Count cells, area and Vt mix
 set cells 0
