@@ -14,7 +14,11 @@ puts "final: wrote $tile_build/6_final.odb"
 # Extract with the platform's rules. ASAP7 has one rule set, so every corner gets the same parasitics.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 foreach corner {SS TT FF} {
+    file delete $tile_build/6_final_$corner.spef
     write_spef $tile_build/6_final_$corner.spef
+    if {![file exists $tile_build/6_final_$corner.spef] || [file size $tile_build/6_final_$corner.spef] == 0} {
+        error "final: no parasitics written for $corner; the database may have no routed wires"
+    }
     puts "final: wrote $tile_build/6_final_$corner.spef"
 }
 
