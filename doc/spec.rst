@@ -460,12 +460,12 @@ Both take every write and reset alike, and the read returns the first.
 
 With a tile of width *W* and height *H*, the die is 2 *W* + 28 um wide and 4 *H* + 34 um
 tall, so a die 1.6 times as wide as tall needs *W* = 3.2 *H* + 13.2 um.
-The scan netlist of the tile has about 4,813 um2 of cells, which at 52% utilization needs a
-core of about 9,256 um2.
+The scan netlist of the tile has about 5,205 um2 of cells on the current RTL (landing check
+of 48bb79b), which at 52% utilization needs a core of about 10,010 um2.
 Both conditions together gave a tile of 183.168 x 53.190 um (189 rows) and a die of 394.362
-x 246.780 um for the RTL of the second tile placement, and a tile of 184.896 x 53.730 um
-(191 rows) and a die of 397.818 x 248.940 um for the current RTL (run record Both levels on
-the long-path RTL).
+x 246.780 um for the RTL of the second tile placement, and a tile of 190.080 x 55.350 um
+(197 rows) and a die of 408.186 x 255.420 um for the current RTL (landing check of
+48bb79b).
 The plan's outline of 320 x 200 um assumed 26,000 cells a tile, and the tile came out at
 about 40,000 (see the run record Window depth study).
 

@@ -141,10 +141,6 @@ The tile and top back-end runs used the RTL of bbec206 and the placed tile views
      - not routed
      - not recorded
    * - Tile placement, kept adder rows
-- Project checks, first run
-- Top placement with an east copy of the input register
-- Top global route channel plan
-- Tile back end, second pass
      - 5a5511a
      - tile
      - placement
@@ -195,8 +191,6 @@ The tile and top back-end runs used the RTL of bbec206 and the placed tile views
      - not routed
      - not recorded
    * - Top placement with an east copy of the input register
-- Top global route channel plan
-- Tile back end, second pass
      - working tree before this commit
      - top
      - placement
@@ -236,6 +230,26 @@ The tile and top back-end runs used the RTL of bbec206 and the placed tile views
      - 0
      - not routed
      - not recorded
+   * - Top placement with a fold-enable register in each gap
+     - 48bb79b (landing check)
+     - top
+     - placement
+     - +0.7
+     - 0
+     - -7.8 (ideal clocks)
+     - not routed
+     - not routed
+     - 3,319.6 (23,105 cells)
+   * - Tile placement, corrected corridor stubs
+     - 48bb79b (landing check)
+     - tile
+     - placement
+     - -17.3
+     - -0.59
+     - +23.8
+     - not routed
+     - not routed
+     - not recorded (47,031 cells)
 
 Records of the runs that decided something:
 
@@ -256,3 +270,4 @@ Records of the runs that decided something:
 - Top placement with an east copy of the input register
 - Top global route channel plan
 - Tile back end, second pass
+- Top placement with a fold-enable register in each gap

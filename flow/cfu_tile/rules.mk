@@ -125,13 +125,16 @@ $(TILE_BUILD)/6_final.def $(TILE_BUILD)/6_final.v $(foreach corner,SS TT FF,$(TI
 # Merge the DEF with the cell GDS. The technology file names its LEFs relative to the DEF's folder,
 # and if they are not found there KLayout drops the vias, with only a warning and a clean exit.
 # Stop on any warning, then, except the DEF's units (1,000 a micron against the reader's 4,000),
-# which KLayout scales.
+# which KLayout scales. The reader also takes every LEF in the DEF's folder, where the tile's own
+# abstracts would define cfu_tile twice, so the DEF is streamed from a folder of its own.
 $(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/6_final.def
-	mkdir -p $(TILE_BUILD)/logs $(TILE_BUILD)/objects
+	mkdir -p $(TILE_BUILD)/logs $(TILE_BUILD)/objects $(TILE_BUILD)/stream
+	rm -f $(TILE_BUILD)/stream/6_final.def
+	cp $(TILE_BUILD)/6_final.def $(TILE_BUILD)/stream/6_final.def
 	$(TILE_PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TILE_PLATFORM)/KLayout/asap7.lyt \
-	    --output $(TILE_BUILD)/objects/klayout.lyt --lef-files $(TILE_CELL_LEFS) --reference-dir $(TILE_BUILD)
+	    --output $(TILE_BUILD)/objects/klayout.lyt --lef-files $(TILE_CELL_LEFS) --reference-dir $(TILE_BUILD)/stream
 	rm -f $@ $(@:.gds=_partial.gds)
-	klayout -zz -rd design_name=cfu_tile -rd in_def=$(TILE_BUILD)/6_final.def -rd in_files="$(TILE_CELL_GDS)" \
+	klayout -zz -rd design_name=cfu_tile -rd in_def=$(TILE_BUILD)/stream/6_final.def -rd in_files="$(TILE_CELL_GDS)" \
 	    -rd seal_file="" -rd out_file=$(@:.gds=_partial.gds) -rd tech_file=$(TILE_BUILD)/objects/klayout.lyt -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TILE_BUILD)/logs/6_gds.log; exit $${PIPESTATUS[0]}
 	@if grep -i "warning\|error" $(TILE_BUILD)/logs/6_gds.log | grep -v "DEF UNITS does not match reader DBU"; then \

@@ -12,8 +12,8 @@ top level (`kanyemba_cfu`) fed from a fixed bump array.
 ![Placed top level](doc/images/kanyemba_cfu_place.png)
 
 The design is **not signed off**.
-Both levels are placed within 50 ps of the period at SS on the present RTL (tile -16.1 ps,
-top -0.2 ps).
+Both levels are placed within 50 ps of the period at SS on the present RTL (tile -17.3 ps,
+top +0.7 ps, landing check of 48bb79b).
 The tile has a clock tree and a global route with no overflow on it, but its detailed
 route has not converged (1,062 violations after seven passes), so no GDS, extracted
 timing, power or drop figure exists and no whole sign-off run has been made.
@@ -30,25 +30,25 @@ Placement figures have ideal clocks, and later ones propagated clocks.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, tile | 1.0 GHz, setup slack at least 0 | WNS -16.1 ps, TNS -0.49 ns, after placement | landing check of 48bba6f (RTL of 5a5511a) |
+| Core clock, tile | 1.0 GHz, setup slack at least 0 | WNS -17.3 ps, TNS -0.59 ns, after placement | landing check of 48bb79b (RTL of 5a5511a) |
 | Core clock, tile, later stages | 1.0 GHz | WNS -70.6 ps after the clock tree; -157.0 ps, TNS -41.1 ns, on global routes after slew repair (-126.2 ps with the SLVT clock tree of 0e875eb, scratch build) | Tile clock tree, kept-rows RTL; Tile back end, second pass, f4fecca |
-| Core clock, top | 1.0 GHz, setup slack at least 0 | WNS -0.2 ps after placement in the landing check of 48bba6f, but -57.8 ps (4 endpoints, `fold_enable` into tile 7) in that of 0f41fdf, since placement varies from run to run (-116.2 ps before the east copy of the input register) | landing check of 48bba6f; Top placement with an east copy of the input register |
+| Core clock, top | 1.0 GHz, setup slack at least 0 | WNS +0.7 ps, TNS 0, after placement, every timing class met; -57.8 ps on `fold_enable` into tile 7 in the landing check of 0f41fdf, before a fold-enable register stood in each gap | landing check of 48bb79b; Top placement with a fold-enable register in each gap |
 | Core clock, top, later stages | 1.0 GHz | not measured on the present RTL; -385.3 ps after the clock tree and -483.9 ps on overflowing global routes on the RTL of bbec206, with the tiles clocked 350 ps late | Top back end, first pass |
-| Hold | at least 0 at SS and FF | tile +9.5 ps at FF on global routes; top -7.8 ps at SS at placement with ideal clocks, -229.3 ps at FF after the tree on the RTL of bbec206 | Tile back end, second pass; landing check of 48bba6f; Top back end, first pass |
-| Latency, west input register to east output register | at most 8 cycles | 7 cycles | bench run `test=workload`, landing check of 48bba6f |
+| Hold | at least 0 at SS and FF | tile +7.9 ps at FF on global routes; top -7.8 ps at SS at placement with ideal clocks, -229.3 ps at FF after the tree on the RTL of bbec206 | Tile back end, third pass; landing check of 48bb79b; Top back end, first pass |
+| Latency, west input register to east output register | at most 8 cycles | 7 cycles | bench run `test=workload`, landing check of 48bb79b |
 | Throughput | one group a cycle | 1.000 group a cycle | same run |
-| `map_*` input delay | 400 ps | met, +131.8 ps worst over all input ports, after placement | landing check of 48bba6f |
-| `dsp_*` output delay | 450 ps | met, +56.9 ps worst over all output ports, after placement | same run |
+| `map_*` input delay | 400 ps | met, +95.3 ps worst over all input ports, after placement | landing check of 48bb79b |
+| `dsp_*` output delay | 450 ps | met, +81.1 ps worst over all output ports, after placement | same run |
 | `rob_*` input delay | 550 ps | met, within the input ports above | same run |
 | `csr_*` delays | 2.0 ns on `cfg_clk` | met, within the ports above | same run |
-| SLVT share | at most 35% of cells | tile 9.1% and top 6.6% after placement, tile 7.7% on global routes | landing check of 48bba6f; Tile back end, second pass |
+| SLVT share | at most 35% of cells | tile 8.0% and top 6.9% after placement, tile 7.9% on global routes | landing check of 48bb79b; Tile back end, third pass |
 | Tile utilization | 52% | 51.8% at the floorplan, 61.2% on global routes | Both levels on the long-path RTL, 6e610f1; Tile back end, second pass |
-| Top channels | at most 12 um | spine 11.976 um, gaps 10.044 um | landing check of 48bba6f |
+| Top channels | at most 12 um | spine 11.976 um, gaps 10.044 um | landing check of 48bb79b |
 | Outline | about 1.6 times as wide as tall | 408.186 x 255.420 um, 1.60 | same run |
 | Static IR drop | at most 3% at 1.25 times peak power | not measured; the feed points are in `signoff/*_power.toml` | none |
-| Cells | about 26,000 a tile and 16,000 at the top, about 225,000 in all (ceilings 52,000 and 32,000) | tile 46,964 and top 20,701 placed, 396,413 placed in all; tile 48,877 on global routes | landing check of 48bba6f; Tile back end, second pass |
-| Coverage | 90% of lines and branches | 100% and 100% at the top and in the tile | landing check of 48bba6f |
-| Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 17 of 20 | landing check of 48bba6f |
+| Cells | about 26,000 a tile and 16,000 at the top, about 225,000 in all (ceilings 52,000 and 32,000) | tile 47,031 and top 23,105 placed, 399,353 placed in all; tile 49,203 on global routes | landing check of 48bb79b; Tile back end, third pass |
+| Coverage | 90% of lines and branches | 100% and 100% at the top and in the tile | landing check of 48bb79b |
+| Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 17 of 20 | landing check of 48bb79b |
 
 ## Status
 
@@ -62,7 +62,11 @@ four-state simulation shows no unknown control output after both resets.
 The tile's RTL keeps its adder rows and lookup rungs through mapping, and its placed setup
 is within 50 ps of the period.
 The east column takes the group from its own copy of the west input register, placed beside
-the east tiles, and with it every timing class of the top meets at placement.
+the east tiles, and each row pair takes `FOLD_ENABLE` from a register of its own in its gap.
+With them every timing class of the top meets at placement.
+The top's SDCs now hold the cells' 320 ps slew limit at the tile pins too, and the scan
+enable and the tie cells are buffered and split, which left 24 slew violations at placement
+(3,036 before).
 
 The tile's clock tree costs it about 55 ps, because its port budgets count from a register
 near the mean clock arrival while its first-stage registers are clocked early.
