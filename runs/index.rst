@@ -250,6 +250,26 @@ The tile and top back-end runs used the RTL of bbec206 and the placed tile views
      - not routed
      - not routed
      - not recorded (47,031 cells)
+   * - Tile back end, third pass, global route
+     - 591e5d5
+     - tile
+     - global route
+     - -129.9
+     - -21.9
+     - +7.9 at FF
+     - 0
+     - not routed
+     - not recorded (49,203 cells)
+   * - Tile back end, third pass, final
+     - 591e5d5
+     - tile
+     - detailed route, final, GDS
+     - -167.4
+     - -35.4
+     - +3.0 at FF
+     - 0
+     - 2,545
+     - not recorded (49,203 cells)
 
 Records of the runs that decided something:
 
@@ -271,3 +291,4 @@ Records of the runs that decided something:
 - Top global route channel plan
 - Tile back end, second pass
 - Top placement with a fold-enable register in each gap
+- Tile back end, third pass

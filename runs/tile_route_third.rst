@@ -128,3 +128,42 @@ The worst path is still an input, ``grp_rs2[20]`` into ``r1_operand_b[3]``: the 
 350 ps counts from a launch latency of 285.5 ps while the capture register is clocked at
 238.1 ps, and one OA211x2 behind a 26 fF wire takes 113 ps.
 Setup is 37.5 ps worse than on global routes (-129.9 ps), on a route with 2,545 violations.
+
+Sign-off run
+------------
+
+``make signoff-tile SIGNOFF_THREADS=6`` on this dirty route, started at the end of the session.
+Excerpt of the items that had finished when these records were written (the run continued
+and its verdict, the drop check and the remaining checks are not recorded here):
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 47 s
+   PASS  size         2 of 2 items passed, 60 s
+   PASS  structure    6 of 6 items passed, 72 s
+   PASS  grid         7 of 7 items passed, 81 s
+   PASS  design       14 of 14 items passed, 83 s
+   PASS  crossings    2 of 2 items passed, 183 s
+   PASS  bench        4 of 4 items passed, 243 s
+   FAIL  lvs          6 of 7 items passed, 367 s
+           fail shorts: 287 shorts: VDD to _18807_ to _21356_ to _22355_, VSS to _12528_ ...
+   PASS  parasitics   3 of 3 items passed, 773 s
+   FAIL  electrical   12 of 13 items passed, 774 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[0]
+   OPEN  slack        26 of 30 items passed, 774 s
+           fail setup/func/SS: -0.16852 ns, grp_rs2[20] to r1_operand_b[3]$_DFF_P_/D; 774 of 9926 endpoints miss
+           fail output_setup/func/SS: -0.049337 ns, g_level[0].result_r[29]$_DFF_P_/QN to n0_out[29]; 130 of 224
+   PASS  corners      11 of 11 items passed, 775 s
+   PASS  coverage     3 of 3 items passed, 775 s
+   PASS  equiv        5 of 5 items passed, 1243 s
+   PASS  gatesim      2 of 2 items passed, 1389 s
+   PASS  rtl          5 of 5 items passed, 1391 s
+   OPEN  routing      4 of 33 items passed, 1918 s
+   FAIL  drc          3 of 12 items passed, 2015 s
+           fail rule/M6.S.2: 50 of 'Min. horizontal spacing between M6 : 40nm' at (36.60, 31.12) ...
+   PASS  power        3 of 3 items passed, 2032 s
+
+The shorts and the DRC failures are the route's own violations; the equivalence of the
+routed netlist to the RTL, gate simulation and the grid passed.
+Inside the power check, its own solve of the VDD grid printed a worst drop of 49.8 mV
+(7.12%); the drop check itself had not finished, so no drop figure is claimed.

@@ -14,9 +14,9 @@ top level (`kanyemba_cfu`) fed from a fixed bump array.
 The design is **not signed off**.
 Both levels are placed within 50 ps of the period at SS on the present RTL (tile -17.3 ps,
 top +0.7 ps, landing check of 48bb79b).
-The tile has a clock tree and a global route with no overflow on it, but its detailed
-route has not converged (1,062 violations after seven passes), so no GDS, extracted
-timing, power or drop figure exists and no whole sign-off run has been made.
+The tile has been taken once through every stage to GDS: its detailed route stopped after
+four passes with 2,545 violations (890 of them at the corridor's M6 stubs), and on its
+extracted parasitics setup is -167.4 ps at SS and hold +3.0 ps at FF.
 The top's global route overflows, because the N-network corridor nets cannot cross the
 spine in the channels, and a study of wider channels and a wider corridor has not yet
 removed the overflow.
@@ -31,10 +31,10 @@ Placement figures have ideal clocks, and later ones propagated clocks.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, tile | 1.0 GHz, setup slack at least 0 | WNS -17.3 ps, TNS -0.59 ns, after placement | landing check of 48bb79b (RTL of 5a5511a) |
-| Core clock, tile, later stages | 1.0 GHz | WNS -70.6 ps after the clock tree; -157.0 ps, TNS -41.1 ns, on global routes after slew repair (-126.2 ps with the SLVT clock tree of 0e875eb, scratch build) | Tile clock tree, kept-rows RTL; Tile back end, second pass, f4fecca |
+| Core clock, tile, later stages | 1.0 GHz | WNS -48.5 ps after the clock tree, -129.9 ps (TNS -21.9 ns) on global routes, -167.4 ps (TNS -35.4 ns) on extracted parasitics of a route with 2,545 violations | Tile back end, third pass, 591e5d5 |
 | Core clock, top | 1.0 GHz, setup slack at least 0 | WNS +0.7 ps, TNS 0, after placement, every timing class met; -57.8 ps on `fold_enable` into tile 7 in the landing check of 0f41fdf, before a fold-enable register stood in each gap | landing check of 48bb79b; Top placement with a fold-enable register in each gap |
 | Core clock, top, later stages | 1.0 GHz | not measured on the present RTL; -385.3 ps after the clock tree and -483.9 ps on overflowing global routes on the RTL of bbec206, with the tiles clocked 350 ps late | Top back end, first pass |
-| Hold | at least 0 at SS and FF | tile +7.9 ps at FF on global routes; top -7.8 ps at SS at placement with ideal clocks, -229.3 ps at FF after the tree on the RTL of bbec206 | Tile back end, third pass; landing check of 48bb79b; Top back end, first pass |
+| Hold | at least 0 at SS and FF | tile +3.0 ps at FF on extracted parasitics; top -7.8 ps at SS at placement with ideal clocks, -229.3 ps at FF after the tree on the RTL of bbec206 | Tile back end, third pass; landing check of 48bb79b; Top back end, first pass |
 | Latency, west input register to east output register | at most 8 cycles | 7 cycles | bench run `test=workload`, landing check of 48bb79b |
 | Throughput | one group a cycle | 1.000 group a cycle | same run |
 | `map_*` input delay | 400 ps | met, +95.3 ps worst over all input ports, after placement | landing check of 48bb79b |
@@ -74,10 +74,16 @@ Its global route now repairs slew in incremental rounds and ends with no overflo
 -157.0 ps (hold +9.5 ps at FF).
 The tree stage now builds from SLVT buffers, which gave -126.2 ps on the global route in a
 scratch build (hold -2.3 ps at FF).
-Its detailed route was stopped at 1,062 violations after seven passes (about 3 hours 40
-minutes), with end-of-line keep-out on M2 and M4 slowing the early passes and most of the
-last markers on M6, so the tile's pin access and density have to change before it routes
-in reasonable time.
+The corridor's lane-input stubs on M6 sat on adjacent tracks inside each other's end
+keep-out; they now keep a free track between them, and the floorplan stops on any such pair.
+The next route, four passes at 12 threads (about 2 hours 45 minutes), ended with 2,545
+violations, but 890 of its 893 M6 markers are still between lane-input nets at the stubs,
+where the router leaves a stub along M6 into its neighbour instead of dropping to M5, so
+the stubs' access has to change before the tile routes clean (run Tile back end, third
+pass).
+The final stage then wrote the database, parasitics and GDS: setup -167.4 ps at SS, hold
++3.0 ps at FF, on the worst path an input from the group whose capture register is clocked
+47 ps before the register that the port budget counts from.
 
 The top's global route overflows by 667,169 on M2 to M7 with the committed channel plan.
 A study with a 60 um corridor whose pins sit on the M7 tracks, 12 um gaps, a middle and a
@@ -85,9 +91,9 @@ north channel and unbuffered corridor nets made every channel cut fit its crossi
 the overflow to 486,384, but the corridors still overflow and the top's placed setup fell to
 -133.8 ps, so that plan is not in the committed flow.
 
-Not done yet: detailed routing of either level, antenna repair, fill and GDS, the timing
-views of the routed tile, extraction, the power figure, the drop of each instance, flat
-timing on final netlists, and a whole sign-off run at either level (`make signoff`).
+Not done yet: a clean detailed route of either level, any route of the top, the top's
+GDS, extraction and views, the power figure, the drop of each instance, flat timing on
+final netlists, and a whole sign-off run at the top (`make signoff`).
 
 ## Using the repository
 
