@@ -133,8 +133,8 @@ Sign-off run
 ------------
 
 ``make signoff-tile SIGNOFF_THREADS=6`` on this dirty route, started at the end of the session.
-Excerpt of the items that had finished when these records were written (the run continued
-and its verdict, the drop check and the remaining checks are not recorded here):
+Excerpt of the items that had finished when these records were written (the run continued,
+and its verdict and the checks not listed here are not recorded):
 
 .. code-block:: text
 
@@ -163,7 +163,19 @@ and its verdict, the drop check and the remaining checks are not recorded here):
            fail rule/M6.S.2: 50 of 'Min. horizontal spacing between M6 : 40nm' at (36.60, 31.12) ...
    PASS  power        3 of 3 items passed, 2032 s
 
+Two more checks ended before the session did:
+
+.. code-block:: text
+
+   OPEN  ir           0 of 2 items passed, 2225 s
+           fail drop/VDD: 7.1203 % (at most 0.6), 49.8 mV at clkbuf_leaf_23_clk_regs (4.104, 32.13)
+           fail drop/VSS: 8.2481 % (at most 0.6), 57.7 mV at clkload15 (4.158, 31.86)
+   FAIL  mutants      0 of 2 items passed, 2387 s
+           fail all: 40 % (at least 85), 12 of 30 caught (1 others proved equivalent)
+           fail control: 40 % (at least 70), 8 of 20 caught (2 others proved equivalent)
+
 The shorts and the DRC failures are the route's own violations; the equivalence of the
 routed netlist to the RTL, gate simulation and the grid passed.
-Inside the power check, its own solve of the VDD grid printed a worst drop of 49.8 mV
-(7.12%); the drop check itself had not finished, so no drop figure is claimed.
+The drop is over ten times the tile's limit, worst at the inner edge (x about 4 um), and the
+tile's mutant check, which the landing checks do not run, catches 40%; neither was read
+further in this session.
