@@ -48,8 +48,19 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_tile_0",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=distance",
+      "+test=function",
+      "+test=enable",
+      "+test=counters",
+      "+test=recovery",
+      "+test=reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=sweep",
+      "+test=testmode"
+    ],
+    "seconds": 40
   },
   "spec": "doc/spec.rst",
   "model": "model/cfu_model.sv",

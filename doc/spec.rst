@@ -511,9 +511,15 @@ top placement, ``scripts/track_count.tcl``).
 Power grid
 ----------
 
-Each tile has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6.
-The top carries M7 straps down to the tile pins, kept off the spine and the corridors, and
-an M8 and M9 mesh that carries only power.
+Each tile has M1 and M2 rails, M5 strap pairs every 2.7 um and M6 strap pairs every 5.4 um,
+with its supply pins on the M6 straps.
+The top carries M7 straps down to the tile pins, and an M8 and M9 mesh that carries only
+power.
+Over the outer part of each tile the M7 pairs stand every 5.4 um.
+Over the corridor a single 0.288 um strap stands in each seven-track slot that the tile leaves
+after every three trunk columns, VDD and VSS in turn, with one more pair next to the inner edge
+and one strap past the last column, so that the corridor is fed about every 4 um on each net.
+The spine has no M7 strap.
 Supply enters only at the package's bump array, which is fixed at a 50 um pitch with
 centres at (25 + 50 *i*, 25 + 50 *j*) um from the die's lower-left corner, VDD where
 *i* + *j* is even and VSS where it is odd.
@@ -527,8 +533,12 @@ The tile's own drop is measured with feeds only at the M6 points where the top's
 straps land, taken from the worst instance, so that the tile's M6 drop under the
 strap-light corridor is counted in the tile.
 The worst instance is the one with the longest M6 run that no M7 strap feeds.
-On the placed floorplan of this revision that is a west-column tile, whose first VSS strap
-lands 53.0 um from its inner edge, against 47.6 um in the east column.
+With the corridor straps every instance has its longest run, 8.6 um, at its outer end, and the
+first of them, ``u_tile_0``, is taken.
+The share of 0.6% is tight for this grid.
+Fed ideally at every M5 strap, the rails and their stacked vias alone dropped 0.64% under the
+lane buffers beside the corridor with M5 pairs every 5.4 um, which is why the tile's M5 pitch
+is 2.7 um (about 12% of the M5 tracks).
 ``make signoff-sources`` writes the feed points of both levels into the sign-off
 configuration (``signoff/cfu_tile_power.toml`` and ``signoff/kanyemba_cfu_power.toml``)
 from the top's grid database.

@@ -169,36 +169,42 @@ foreach name $facing_order x [spread $facing_order $facing_places] {
 set facing_count [llength $facing_order]
 
 # Place the corridor shapes: one column of eight M7 trunk positions for each network and bit, lane
-# inputs as short M6 stubs on two alternating tracks, the tile's own lane as one M6 bar across all
-# eight, since the lane it drives depends on the slot it is placed in.
-# The two stub tracks and the bar keep a free track between them. On adjacent tracks, 32 nm apart, each
-# stub's line end reached into its neighbour's end keep-out on M6 (EOLKEEPOUT, 32.25 nm to the side),
-# which no route can mend: 471 of the 1,062 markers left after the seventh pass of the tile's first
-# detailed route were M6 end keep-outs.
+# inputs as M6 stubs on four rows, the tile's own lane as one M6 bar across all eight, since the lane
+# it drives depends on the slot it is placed in.
+# Stubs on one row are four tracks apart and 0.128 um long, so that each spans two M5 tracks and the
+# router can drop to M5 or extend the stub without meeting the next one. With 0.08 um stubs two tracks
+# apart, 890 of the 893 M6 markers of the third detailed route were stubs run into their neighbours.
+# Rows and the bar keep a free track between them: on adjacent tracks, 32 nm apart, each stub's line
+# end lies in its neighbour's end keep-out on M6 (EOLKEEPOUT, 32.25 nm to the side).
+# After every three columns seven tracks stay free for an M7 supply strap of the top, which feeds the
+# corridor's M6 straps from above.
 set m7_pitch [expr {round(0.064 * $dbu)}]
 set m7_offset [expr {round(0.016 * $dbu)}]
 set m6_pitch [expr {round(0.064 * $dbu)}]
 set m6_offset [expr {round(0.016 * $dbu)}]
-set stub_half [expr {round(0.04 * $dbu)}]
+set stub_half [expr {round(0.064 * $dbu)}]
+set bar_half [expr {round(0.04 * $dbu)}]
+set columns_per_strap 3
+set strap_tracks 7
 set first_trunk [expr {int(ceil(double($die_x0 + round(2.0 * $dbu) - $m7_offset) / $m7_pitch))}]
 set m6_rows [free_tracks $m6_offset $m6_pitch [expr {$die_y0 + round(1.0 * $dbu)}] [expr {$die_y1 - round(1.0 * $dbu)}] 1 $m6_straps]
 set corridor_count 0
 set group 0
 foreach pair $corridor_outputs {
     lassign $pair network bit
-    set trunk [expr {$first_trunk + 9 * $group}]
+    set trunk [expr {$first_trunk + 8 * $group + $strap_tracks * ($group / $columns_per_strap)}]
     set trunk_x0 [expr {$m7_offset + $trunk * $m7_pitch}]
     if {$trunk_x0 + 8 * $m7_pitch > $die_x0 + $corridor_width} {
         error "pins: corridor full at n${network} bit $bit"
     }
 
-    # Find five adjacent free M6 tracks in this group's band
+    # Find nine adjacent free M6 tracks in this group's band
     set band [expr {$group % 8}]
     set target [expr {$die_y0 + ($die_y1 - $die_y0) * (2 * $band + 1) / 16}]
     set best ""
     foreach y $m6_rows {
         set free 1
-        for {set step 1} {$step <= 4} {incr step} {
+        for {set step 1} {$step <= 8} {incr step} {
             if {[lsearch -exact $m6_rows [expr {$y + $step * $m6_pitch}]] < 0} {
                 set free 0
             }
@@ -214,17 +220,18 @@ foreach pair $corridor_outputs {
 
     for {set lane 0} {$lane < 8} {incr lane} {
         set x [expr {$trunk_x0 + $lane * $m7_pitch}]
-        set y [expr {$best + ($lane % 2) * 2 * $m6_pitch}]
+        set y [expr {$best + ($lane % 4) * 2 * $m6_pitch}]
         add_pin_shape "n${network}_in\[[expr {33 * $lane + $bit}]\]" M6 [expr {$x - $stub_half}] \
             [expr {$y - $m6_width / 2}] [expr {$x + $stub_half}] [expr {$y + $m6_width / 2}]
         incr corridor_count
     }
-    set y [expr {$best + 4 * $m6_pitch}]
-    add_pin_shape "n${network}_out\[$bit\]" M6 [expr {$trunk_x0 - $stub_half}] [expr {$y - $m6_width / 2}] \
-        [expr {$trunk_x0 + 7 * $m7_pitch + $stub_half}] [expr {$y + $m6_width / 2}]
+    set y [expr {$best + 8 * $m6_pitch}]
+    add_pin_shape "n${network}_out\[$bit\]" M6 [expr {$trunk_x0 - $bar_half}] [expr {$y - $m6_width / 2}] \
+        [expr {$trunk_x0 + 7 * $m7_pitch + $bar_half}] [expr {$y + $m6_width / 2}]
     incr corridor_count
     incr group
 }
+set corridor_right [expr {($m7_offset + ($trunk + 7) * $m7_pitch - $die_x0) / double($dbu)}]
 
 # Stop on two M6 pin shapes that lie in each other's end keep-out, which the router cannot mend
 source flow/cfu_tile/pin_rules.tcl
@@ -271,6 +278,5 @@ foreach bterm [$block getBTerms] {
 if {$missing > 0} {
     error "pins: $missing ports without a shape"
 }
-set corridor_right [expr {($m7_offset + ($first_trunk + 9 * $group - 1) * $m7_pitch) / double($dbu)}]
 puts [format "pins: inner edge %d of %d places, facing edge %d of %d places, corridor %d shapes up to x = %.2f um" \
     $inner_count [llength $edge_places] $facing_count [llength $facing_places] $corridor_count $corridor_right]

@@ -75,8 +75,24 @@ set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 for {set chain 0} {$chain < 2} {incr chain} {
     set members [lindex $chains $chain]
 
-    # Feed the first flop from the chain input, and each next flop from the one before
-    set previous [port_net "scan_in\[$chain\]"]
+    # Buffer the chain input at its pin, since the RTL leaves the port without a load
+    set port_bterm [$block findBTerm "scan_in\[$chain\]"]
+    set port [port_net "scan_in\[$chain\]"]
+    if {[llength [$port getITerms]] > 0} {
+        error "scan stitch: scan_in\[$chain\] already has [llength [$port getITerms]] loads"
+    }
+    set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+    [$buffer findITerm A] connect $port
+    [$buffer findITerm Y] connect $previous
+    set box [lindex [[lindex [$port_bterm getBPins] 0] getBoxes] 0]
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min([$core xMax] - round(1.0 * $dbu), [$box xMin]))}]
+    set y [expr {max([$core yMin], min([$core yMax] - round(1.0 * $dbu), [$box yMin]))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+
+    # Feed the first flop from the buffered input, and each next flop from the one before
     foreach entry $members {
         set inst [lindex $entry 2]
         set si [$inst findITerm SI]

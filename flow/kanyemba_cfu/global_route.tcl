@@ -14,8 +14,12 @@ set_dont_use $::env(TOP_DONT_USE)
 file mkdir $build_dir/reports
 
 # Route signals and clocks on M2 to M7, because M8 and M9 carry only the power mesh
-set_routing_layers -signal M2-M7 -clock M2-M7
+# M8 closes the range with no capacity. The router copies a block's obstruction on the layer below the
+# range's end layer onto the end layer, so with M7 as the end layer the tiles' M6 obstruction took every
+# M7 track over the tiles, the corridors' trunks included (M7 resources 651,468 against 1,482,580).
+set_routing_layers -signal M2-M8 -clock M2-M8
 set_global_routing_layer_adjustment M2-M7 $::env(ROUTE_ADJUSTMENT)
+set_global_routing_layer_adjustment M8 1.0
 pin_access
 
 # Finish the routes even where congestion stays, so that the overflow can be read and judged

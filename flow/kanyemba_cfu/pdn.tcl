@@ -28,7 +28,7 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 
 # Place M7 straps over the strips and the outer part of each tile column, clear of the spine and the corridors
 set strap_width 0.544
-set strap_pitch 10.8
+set strap_pitch 5.4
 set groups [list \
     west_strip [lindex [dict get $boxes west_strip] 0] [lindex [dict get $boxes west_strip] 2] \
     west_tiles [lindex [dict get $boxes gap_low] 0] [lindex [dict get $boxes corridor_west] 0] \
@@ -42,13 +42,89 @@ foreach {name low high} $groups {
         set spacing [expr {$span / 2.0 - $strap_width - 0.5}]
         set offset [expr {$low + 0.5}]
     } else {
-        set pairs [expr {int(floor(($span - 1.0) / $strap_pitch))}]
+        set pairs [expr {int(floor(($span - 2.0) / $strap_pitch))}]
         set pitch $strap_pitch
         set spacing [expr {$strap_pitch / 2.0 - $strap_width}]
         set offset [expr {$low + ($span - $pairs * $strap_pitch) / 2.0}]
     }
+
+    # Start the tile columns' straps 1 um from the corridor, so that the tile's M6 is fed across the boundary
+    set first_centre [expr {$strap_width / 2.0 + 1.0}]
+    if {$name eq "east_tiles"} {
+        set offset [expr {$low + $first_centre}]
+    } elseif {$name eq "west_tiles"} {
+        set offset [expr {$high - $first_centre - $pitch / 2.0 - ($pairs - 1) * $pitch}]
+    }
     add_pdn_stripe -grid top -layer M7 -width $strap_width -spacing $spacing -pitch $pitch -offset $offset -number_of_straps $pairs
     puts [format "pdn: %d M7 strap pairs over %s from %.3f to %.3f um" $pairs $name $low $high]
+}
+
+# Place M7 straps in the corridors: a pair between each tile's inner edge and its first trunk column,
+# then one strap in each seven-track slot that the tile leaves after every three columns and one past
+# the last column, VDD and VSS in turn. Without them the corridor's M6 straps were fed from one end, 47 um away, and the tile
+# dropped 7.1% on VDD there.
+set corridor_width 0.288
+set corridor_straps 0
+foreach corridor {corridor_west corridor_east} {
+    lassign [dict get $boxes $corridor] corridor_x0 corridor_y0 corridor_x1 corridor_y1
+    set sample ""
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "cfu_tile"} continue
+        set box [$inst getBBox]
+        if {[$box xMin] / double($dbu) < $corridor_x1 && [$box xMax] / double($dbu) > $corridor_x0} {
+            set sample $inst
+            break
+        }
+    }
+    if {$sample eq ""} {
+        error "pdn: no tile under $corridor"
+    }
+
+    # Find the trunk columns from the tile's lane-input stubs
+    set box [$sample getBBox]
+    set stubs {}
+    foreach iterm [$sample getITerms] {
+        if {![regexp {^n[0-3]_in} [[$iterm getMTerm] getName]]} continue
+        set pin [$iterm getBBox]
+        if {[$pin xMin] <= [$box xMin] || [$pin xMax] >= [$box xMax]} continue
+        lappend stubs [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+    }
+    set stubs [lsort -real -unique $stubs]
+    if {[llength $stubs] == 0} {
+        error "pdn: no corridor stubs in [$sample getName]"
+    }
+    set inner_is_low [expr {$corridor eq "corridor_east"}]
+    if {$inner_is_low} {
+        set inner_edge [expr {[$box xMin] / double($dbu)}]
+        set positions [list [expr {$inner_edge + 0.6}] [expr {$inner_edge + 1.3}]]
+    } else {
+        set inner_edge [expr {[$box xMax] / double($dbu)}]
+        set positions [list [expr {$inner_edge - 0.6}] [expr {$inner_edge - 1.3}]]
+    }
+    set slots {}
+    foreach low [lrange $stubs 0 end-1] high [lrange $stubs 1 end] {
+        if {$high - $low > 0.3} {
+            lappend slots [expr {($low + $high) / 2.0}]
+        }
+    }
+    if {$inner_is_low} {
+        lappend slots [expr {[lindex $stubs end] + 0.4}]
+    } else {
+        set slots [lreverse [concat [expr {[lindex $stubs 0] - 0.4}] $slots]]
+    }
+    set positions [concat $positions $slots]
+
+    set net_names {VDD VSS}
+    set index 0
+    foreach x $positions {
+        # The offset of a single strap places its centre
+        set snapped [expr {round($x / 0.004) * 0.004}]
+        add_pdn_stripe -grid top -layer M7 -width $corridor_width -pitch $die_width -offset $snapped \
+            -number_of_straps 1 -nets [lindex $net_names [expr {$index % 2}]]
+        incr index
+    }
+    incr corridor_straps $index
+    puts [format "pdn: %d M7 straps over %s, placed from %s" $index $corridor [$sample getName]]
 }
 
 # Feed the spine's rows by one M3 pair down its middle, which meets the gap rails and the M7 straps beyond

@@ -20,7 +20,7 @@ extracted parasitics setup is -167.4 ps at SS and hold +3.0 ps at FF.
 The top's global route overflows, because the N-network corridor nets cannot cross the
 spine in the channels, and a study of wider channels and a wider corridor has not yet
 removed the overflow.
-The RTL is not frozen.
+The RTL is frozen (see RTL freeze below).
 
 ## Targets and results
 
@@ -94,6 +94,22 @@ the overflow to 486,384, but the corridors still overflow and the top's placed s
 Not done yet: a clean detailed route of either level, any route of the top, the top's
 GDS, extraction and views, the power figure, the drop of each instance, flat timing on
 final netlists, and a whole sign-off run at the top (`make signoff`).
+
+## RTL freeze
+
+The RTL is frozen at the RTL of commit 48bb79b (unchanged in `rtl/` since then).
+Its tile netlist has 5,205.0 um2 of cells with scan flops, and at the specification's 52% tile
+utilization and 1.6 aspect it gives the outline below (derivation in `flow/cfu_tile/outline.md`).
+
+| Outline | Value |
+|---|---|
+| Die, width x height | 408.186 x 255.420 um |
+| Die area | 104,258.9 um2 |
+| Tile, width x height | 190.080 x 55.350 um, 197 rows |
+| Tile utilization at the floorplan | 52.0% |
+
+A later RTL change needs a reason from a report, a review or a failing test, named in its
+commit.
 
 ## Using the repository
 

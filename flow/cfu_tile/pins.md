@@ -24,20 +24,26 @@ tile and M8 carries power.
 The value bits 15 to 0 of every lane are therefore served by M7 trunks over the corridor, the
 inner 45 um of the tile, and their pins are M6 shapes right under the trunk positions.
 
-Each network and bit gets a column of eight M7 tracks, one for each lane, and one spare track
-before the next column.
-The 64 columns start 2 um from the inner edge and end before 39 um.
-In its column, the input of lane *j* is an M6 stub 0.08 um long under track *j*, on the first M6
-track of its band for even *j* and the third for odd *j*, so that neighbouring stubs keep their
-spacing.
-The tile's own lane leaves on an M6 bar that spans all eight tracks on the fifth M6 track, because
+Each network and bit gets a column of eight M7 tracks, one for each lane.
+After every three columns seven tracks stay free, and the top puts an M7 supply strap there,
+VDD and VSS in turn, so that the corridor's M6 straps are fed from above every 2 um.
+The 64 columns start 2 um from the inner edge and end at 44.1 um, and the top adds a supply pair
+between the inner edge and the first column and one strap past the last column.
+In its column, the input of lane *j* is an M6 stub 0.128 um long under track *j*, on the first,
+third, fifth or seventh M6 track of its band for *j* mod 4 = 0, 1, 2 or 3.
+Stubs on one row are then four tracks (0.256 um) apart, so that each spans two or three M5 tracks
+and the router can drop to M5 or extend the stub along M6 without meeting its neighbour.
+With stubs 0.08 um long on two rows, the router ran them into each other: 890 of the 893 M6
+markers left by the third detailed route were such stubs.
+The tile's own lane leaves on an M6 bar that spans all eight tracks on the ninth M6 track, because
 the lane that a tile drives depends on the slot it is placed in.
-The second and fourth tracks stay free: on adjacent tracks, 32 nm apart, each stub's line end lies
-in its neighbour's end keep-out (M6 EOLKEEPOUT reaches 32.25 nm to the side), which no route can
-mend. The floorplan stops on any such pair of pin shapes.
+The even tracks stay free: on adjacent tracks, 32 nm apart, each stub's line end lies in its
+neighbour's end keep-out (M6 EOLKEEPOUT reaches 32.25 nm to the side), which no route can mend.
+The floorplan stops on any such pair of pin shapes.
 The top drops a via from the trunk of lane *s* onto that bar in tile *s*, and the other seven
 trunks pass over it.
-The columns sit in eight bands spread over the tile's height, clear of the M6 straps.
+The columns sit in eight bands spread over the tile's height, clear of the M6 straps, and
+neighbouring columns are in different bands.
 
 All tiles of a column share the trunk positions, since N and FS keep the x coordinates.
 The west column mirrors them about its own axis, so the top places each tile so that its
@@ -47,10 +53,10 @@ corridor pins land on the top's M7 tracks.
 
 | Resource | Supply | Demand | Use |
 |---|---|---|---|
-| Inner edge places on a 53 um edge, M4 and M6 every other free track | 889 | 613 pins | 69% |
-| Facing edge places on a 183 um edge, M5 every free track | 3,417 | 358 pins | 10% |
-| M7 tracks in one corridor, 45 um at 0.064 um | 703 | 512 trunks, 576 tracks with spares | 73% of the tracks for trunks |
-| M6 tracks under the corridor columns | 5 per band, 8 bands | 576 shapes | clear of the straps |
+| Inner edge places on a 55 um edge, M4 and M6 every other free track | 929 | 613 pins | 66% |
+| Facing edge places on a 190 um edge, M5 every free track | 3,165 | 358 pins | 11% |
+| M7 tracks in one corridor, 45 um at 0.064 um | 703 | 512 trunks, 659 tracks with the strap slots | 73% of the tracks for trunks |
+| M6 tracks under the corridor columns | 9 per band, 8 bands | 576 shapes | clear of the straps |
 
 The spine carries the 544 trunks of bits 32 to 16 (17 bits of 32 lanes), plus `clk` and the
 south-strip signals that reach the inner edge.
