@@ -70,7 +70,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=sweep",
-      "+test=testmode"
+      "+test=testmode",
+      "+test=lanes"
     ]
   },
   "spec": "doc/spec.rst",

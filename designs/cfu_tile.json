@@ -58,7 +58,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=sweep",
-      "+test=testmode"
+      "+test=testmode",
+      "+test=lanes"
     ],
     "seconds": 40
   },

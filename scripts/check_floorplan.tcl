@@ -141,6 +141,12 @@ proc routing_settings {level extra} {
         set relative flow/$level/[file tail $path]
         set text [flow_text $relative]
         foreach {-> low high} [regexp -all -inline -- {set_routing_layers[^\n]*-signal\s+(\w+)-(\w+)} $text] {
+            # A range that ends on a layer given no capacity routes only up to the layer below
+            if {[regexp {^M(\d+)$} $high -> number] && \
+                [regexp -line "^\\s*set_global_routing_layer_adjustment\\s+$high\\s+1(\\.0*)?\\s*$" $text]} {
+                say "routing setting $relative set_routing_layers ends on $high at no capacity"
+                set high M[expr {$number - 1}]
+            }
             lappend found [list "$relative set_routing_layers" $high]
         }
         foreach {-> horizontal vertical} [regexp -all -inline -- {place_pins[^\n]*-hor_layers\s+(\w+)\s+-ver_layers\s+(\w+)} $text] {

@@ -784,10 +784,34 @@ module kanyemba_cfu_tb;
         end
     endtask
 
+    // Check one tile's outcome register against the rule for dispatch: a slot that is not valid shows
+    // no fold, and a slot that did not fold shows a zero value
+    task automatic check_tile_outcome(int s, logic valid, logic folded, logic [31:0] value);
+        if (valid !== 1'b1 && folded !== 1'b0) begin
+            fail($sformatf("tile %0d outcome folded %b while valid %b", s, folded, valid));
+        end
+        if (folded !== 1'b1 && value !== 32'h0) begin
+            fail($sformatf("tile %0d outcome value %h while folded %b", s, value, folded));
+        end
+    endtask
+
+    // Check every tile's outcome
+    task automatic check_tiles();
+        check_tile_outcome(0, dut.u_tile_0.out_valid, dut.u_tile_0.out_folded, dut.u_tile_0.out_value);
+        check_tile_outcome(1, dut.u_tile_1.out_valid, dut.u_tile_1.out_folded, dut.u_tile_1.out_value);
+        check_tile_outcome(2, dut.u_tile_2.out_valid, dut.u_tile_2.out_folded, dut.u_tile_2.out_value);
+        check_tile_outcome(3, dut.u_tile_3.out_valid, dut.u_tile_3.out_folded, dut.u_tile_3.out_value);
+        check_tile_outcome(4, dut.u_tile_4.out_valid, dut.u_tile_4.out_folded, dut.u_tile_4.out_value);
+        check_tile_outcome(5, dut.u_tile_5.out_valid, dut.u_tile_5.out_folded, dut.u_tile_5.out_value);
+        check_tile_outcome(6, dut.u_tile_6.out_valid, dut.u_tile_6.out_folded, dut.u_tile_6.out_value);
+        check_tile_outcome(7, dut.u_tile_7.out_valid, dut.u_tile_7.out_folded, dut.u_tile_7.out_value);
+    endtask
+
     always @(posedge clk) begin
         #(period_ns * 0.25);
         if (check_dsp) begin
             compare_dsp();
+            check_tiles();
         end
         if (latency_seen < 0 && first_present >= 0 && dsp_valid != 8'h00) begin
             latency_seen = cycle - (first_present + 1);
@@ -2334,6 +2358,113 @@ module kanyemba_cfu_tb;
         wait_queue();
     endtask
 
+    // Value of one lane of a full writer group. Only the writer's lane has bit 30 clear, so that a
+    // value merged from two lanes differs from the writer's.
+    function automatic bit [31:0] lane_value(int r, int round, int lane, bit writer);
+        if (writer) begin
+            return 32'h0C00_0000 | 32'(r << 8) | 32'(round << 4) | 32'(lane);
+        end
+        return 32'h5000_0000 | 32'(lane << 24) | 32'(r << 12) | 32'(round << 8) | 32'(lane << 4);
+    endfunction
+
+    // Writers of every register in full groups, each read back in every slot at distances 1 to 6.
+    // The other seven lanes of the writer's group fold with values of their own, so that every lane
+    // of the networks, of N3 at the lookup and of the capture register holds a known value when the
+    // writer's lane is picked. Each register is written twice by a writer that folds, from two slots,
+    // once by a writer that cannot fold and once by a fold candidate whose result is not representable.
+    task automatic test_full_window();
+        step_t    st;
+        int       writer;
+        bit       folds;
+        bit       forwarded;
+        bit [3:0] kinds [4];
+        int       offsets [4];
+        kinds = '{ADD, OTHER, ADD, SUB};
+        offsets = '{0, 3, 5, 6};
+        /* verilator unroll_disable */
+        for (int r = 1; r <= 31; r++) begin
+            $display("cycle %0d: full-group window sweep, register x%0d, %0d forwarded distances", cycle, r,
+                     model.WINDOW_DEPTH);
+            /* verilator unroll_disable */
+            for (int round = 0; round < 4; round++) begin
+                writer = (r + offsets[round]) % 8;
+                folds = (kinds[round] == ADD);
+
+                // Write r from one slot and other registers from the other seven, all from constants.
+                // The subtracting writer takes 0x80000000 from zero, which gives 2^31 and does not fit.
+                st = empty_step();
+                /* verilator unroll_disable */
+                for (int s = 0; s < 8; s++) begin
+                    st.slots[s] = uop(ADD, reg_after(r, 1 + s), 5'd0, 1'b0, 5'd0, 1'b0, lane_value(r, round, s, 1'b0));
+                end
+                st.slots[writer] = uop(kinds[round], 5'(r), 5'd0, 1'b0, 5'd0, 1'b0,
+                                       (kinds[round] == SUB) ? 32'h8000_0000 : lane_value(r, round, writer, 1'b1));
+                st = folding_all(st);
+                st.expect_folded[writer] = folds;
+                push(st);
+
+                // Read r in every slot, each writing a register other than r
+                /* verilator unroll_disable */
+                for (int distance = 1; distance <= 6; distance++) begin
+                    forwarded = (distance <= model.WINDOW_DEPTH) || (distance >= 5);
+                    st = empty_step();
+                    /* verilator unroll_disable */
+                    for (int u = 0; u < 8; u++) begin
+                        st.slots[u] = add_source(reg_after(r, 9 + u), 5'(r), (u + distance + round) % 2 == 1,
+                                                 32'(16 * distance + u));
+                    end
+                    st.expect_mask = 8'hFF;
+                    st.expect_folded = (folds && forwarded) ? 8'hFF : 8'h00;
+                    push(st);
+                end
+            end
+            wait_queue();
+        end
+        push_empty(8);
+        wait_queue();
+    endtask
+
+    // Recovery while full folding groups fill every stage, after retirement writes that make every
+    // restored entry known. Each tile's output register then holds a squashed folded result in the
+    // flush cycle and a known restore entry in the copy cycles, neither of which may leave as folded.
+    task automatic test_known_flush();
+        step_t st;
+        /* verilator unroll_disable */
+        for (int n = 0; n < 4; n++) begin
+            $display("cycle %0d: flush of folding groups with known restore entries, case %0d", cycle, n);
+            workload_reset();
+            /* verilator unroll_disable */
+            for (int i = 0; i < 12; i++) begin
+                push(workload_step());
+            end
+
+            // Retire every register once over four cycles, row by row, the last with the pulse
+            /* verilator unroll_disable */
+            for (int row = 0; row < 4; row++) begin
+                st = workload_step();
+                st.has_retire = 1'b1;
+                /* verilator unroll_disable */
+                for (int s = 0; s < 8; s++) begin
+                    st.retire_valid[s] = 1'b1;
+                    st.retire_rd[s] = 5'(8 * row + s);
+                    st.retire_known[s] = 1'b1;
+                    st.retire_value[s] = 32'h7700_0000 | 32'(n << 8) | 32'(8 * row + s);
+                end
+                st.recover = (row == 3);
+                push(st);
+            end
+
+            // Keep the groups coming through the copy, then read the restored table
+            /* verilator unroll_disable */
+            for (int i = 0; i < 10; i++) begin
+                push(workload_step());
+            end
+            push_probe_all();
+            push_empty(8 + n);
+            wait_queue();
+        end
+    endtask
+
     // Peak-power workload
     task automatic test_workload();
         int groups;
@@ -2427,6 +2558,10 @@ module kanyemba_cfu_tb;
                 test_window_candidacy();
             end
             "testmode": test_testmode();
+            "lanes": begin
+                test_full_window();
+                test_known_flush();
+            end
             default: fail($sformatf("unknown test %s", test));
         endcase
         mode = MODE_IDLE;
