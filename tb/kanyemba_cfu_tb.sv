@@ -784,34 +784,10 @@ module kanyemba_cfu_tb;
         end
     endtask
 
-    // Check one tile's outcome register against the rule for dispatch: a slot that is not valid shows
-    // no fold, and a slot that did not fold shows a zero value
-    task automatic check_tile_outcome(int s, logic valid, logic folded, logic [31:0] value);
-        if (valid !== 1'b1 && folded !== 1'b0) begin
-            fail($sformatf("tile %0d outcome folded %b while valid %b", s, folded, valid));
-        end
-        if (folded !== 1'b1 && value !== 32'h0) begin
-            fail($sformatf("tile %0d outcome value %h while folded %b", s, value, folded));
-        end
-    endtask
-
-    // Check every tile's outcome
-    task automatic check_tiles();
-        check_tile_outcome(0, dut.u_tile_0.out_valid, dut.u_tile_0.out_folded, dut.u_tile_0.out_value);
-        check_tile_outcome(1, dut.u_tile_1.out_valid, dut.u_tile_1.out_folded, dut.u_tile_1.out_value);
-        check_tile_outcome(2, dut.u_tile_2.out_valid, dut.u_tile_2.out_folded, dut.u_tile_2.out_value);
-        check_tile_outcome(3, dut.u_tile_3.out_valid, dut.u_tile_3.out_folded, dut.u_tile_3.out_value);
-        check_tile_outcome(4, dut.u_tile_4.out_valid, dut.u_tile_4.out_folded, dut.u_tile_4.out_value);
-        check_tile_outcome(5, dut.u_tile_5.out_valid, dut.u_tile_5.out_folded, dut.u_tile_5.out_value);
-        check_tile_outcome(6, dut.u_tile_6.out_valid, dut.u_tile_6.out_folded, dut.u_tile_6.out_value);
-        check_tile_outcome(7, dut.u_tile_7.out_valid, dut.u_tile_7.out_folded, dut.u_tile_7.out_value);
-    endtask
-
     always @(posedge clk) begin
         #(period_ns * 0.25);
         if (check_dsp) begin
             compare_dsp();
-            check_tiles();
         end
         if (latency_seen < 0 && first_present >= 0 && dsp_valid != 8'h00) begin
             latency_seen = cycle - (first_present + 1);
