@@ -270,6 +270,46 @@ The tile and top back-end runs used the RTL of bbec206 and the placed tile views
      - 0
      - 2,545
      - not recorded (49,203 cells)
+   * - Top global route with M7 restored over the tiles
+     - 38bccd0
+     - top
+     - global route
+     - -199.7
+     - -32.5
+     - -191.4 over both corners
+     - 538,377
+     - not routed
+     - not recorded (26,886 cells after the tree)
+   * - Tile back end, fourth pass, placement
+     - 38bccd0
+     - tile
+     - placement
+     - -26.0
+     - -2.0
+     - +22.6
+     - not routed
+     - not routed
+     - 5,205.0 before placement (46,934 cells)
+   * - Tile back end, fourth pass, clock tree
+     - ecf81ad
+     - tile
+     - clock tree and hold
+     - -48.9
+     - -10.4
+     - +8.4 at FF
+     - not routed
+     - not routed
+     - not recorded (48,302 cells)
+   * - Tile back end, fourth pass, global route
+     - ecf81ad
+     - tile
+     - global route
+     - -209.0
+     - -30.7
+     - +5.6 at FF
+     - 0
+     - not routed
+     - not recorded (48,556 cells)
 
 Records of the runs that decided something:
 
@@ -292,3 +332,6 @@ Records of the runs that decided something:
 - Tile back end, second pass
 - Top placement with a fold-enable register in each gap
 - Tile back end, third pass
+- Top global route with M7 restored over the tiles
+- Tile back end, fourth pass
+- Mutants, fourth run

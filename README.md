@@ -12,14 +12,16 @@ top level (`kanyemba_cfu`) fed from a fixed bump array.
 ![Placed top level](doc/images/kanyemba_cfu_place.png)
 
 The design is **not signed off**.
-Both levels are placed within 50 ps of the period at SS on the present RTL (tile -17.3 ps,
-top +0.7 ps, landing check of 48bb79b).
-The tile has been taken once through every stage to GDS: its detailed route stopped after
-four passes with 2,545 violations (890 of them at the corridor's M6 stubs), and on its
-extracted parasitics setup is -167.4 ps at SS and hold +3.0 ps at FF.
-The top's global route overflows, because the N-network corridor nets cannot cross the
-spine in the channels, and a study of wider channels and a wider corridor has not yet
-removed the overflow.
+Both levels are placed within 50 ps of the period at SS on the frozen RTL (tile -26.0 ps in the
+fourth back-end pass, top +0.7 ps in the landing check of 48bb79b).
+The tile has been taken through every stage to GDS twice; its fourth pass has new corridor
+stubs, a grid sized for its 0.6% drop share and a buffered scan input (records Tile back end,
+third and fourth pass).
+Its timing misses are port paths: on global routes setup is -209.0 ps, from the group's source
+register fields into the lookup, while register-to-register paths are within 27 ps.
+The top's global route overflows by 538,377, most of it over the corridors, where the router
+keeps about half the M7 tracks over a tile (run Top global route with M7 restored over the
+tiles).
 The RTL is frozen (see RTL freeze below).
 
 ## Targets and results
@@ -30,10 +32,10 @@ Placement figures have ideal clocks, and later ones propagated clocks.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, tile | 1.0 GHz, setup slack at least 0 | WNS -17.3 ps, TNS -0.59 ns, after placement | landing check of 48bb79b (RTL of 5a5511a) |
+| Core clock, tile | 1.0 GHz, setup slack at least 0 | WNS -26.0 ps, TNS -2.04 ns, after placement; -17.3 ps in the landing check of 48bb79b, before the grid and stub changes | Tile back end, fourth pass, 38bccd0 |
 | Core clock, tile, later stages | 1.0 GHz | WNS -48.5 ps after the clock tree, -129.9 ps (TNS -21.9 ns) on global routes, -167.4 ps (TNS -35.4 ns) on extracted parasitics of a route with 2,545 violations | Tile back end, third pass, 591e5d5 |
 | Core clock, top | 1.0 GHz, setup slack at least 0 | WNS +0.7 ps, TNS 0, after placement, every timing class met; -57.8 ps on `fold_enable` into tile 7 in the landing check of 0f41fdf, before a fold-enable register stood in each gap | landing check of 48bb79b; Top placement with a fold-enable register in each gap |
-| Core clock, top, later stages | 1.0 GHz | not measured on the present RTL; -385.3 ps after the clock tree and -483.9 ps on overflowing global routes on the RTL of bbec206, with the tiles clocked 350 ps late | Top back end, first pass |
+| Core clock, top, later stages | 1.0 GHz | WNS -110.6 ps after the clock tree, with the tile clock pins 103 ps after their target, and -199.7 ps (TNS -32.5 ns) on global routes that overflow by 538,377 | Top global route with M7 restored over the tiles, 38bccd0 |
 | Hold | at least 0 at SS and FF | tile +3.0 ps at FF on extracted parasitics; top -7.8 ps at SS at placement with ideal clocks, -229.3 ps at FF after the tree on the RTL of bbec206 | Tile back end, third pass; landing check of 48bb79b; Top back end, first pass |
 | Latency, west input register to east output register | at most 8 cycles | 7 cycles | bench run `test=workload`, landing check of 48bb79b |
 | Throughput | one group a cycle | 1.000 group a cycle | same run |
@@ -41,14 +43,14 @@ Placement figures have ideal clocks, and later ones propagated clocks.
 | `dsp_*` output delay | 450 ps | met, +81.1 ps worst over all output ports, after placement | same run |
 | `rob_*` input delay | 550 ps | met, within the input ports above | same run |
 | `csr_*` delays | 2.0 ns on `cfg_clk` | met, within the ports above | same run |
-| SLVT share | at most 35% of cells | tile 8.0% and top 6.9% after placement, tile 7.9% on global routes | landing check of 48bb79b; Tile back end, third pass |
-| Tile utilization | 52% | 51.8% at the floorplan, 61.2% on global routes | Both levels on the long-path RTL, 6e610f1; Tile back end, second pass |
+| SLVT share | at most 35% of cells | tile 10.8% after placement and 11.1% on global routes, top 6.9% after placement | Tile back end, fourth pass; landing check of 48bb79b |
+| Tile utilization | 52% | 52.0% at the floorplan | Tile back end, fourth pass, 38bccd0 |
 | Top channels | at most 12 um | spine 11.976 um, gaps 10.044 um | landing check of 48bb79b |
 | Outline | about 1.6 times as wide as tall | 408.186 x 255.420 um, 1.60 | same run |
 | Static IR drop | at most 3% at 1.25 times peak power | not measured; the feed points are in `signoff/*_power.toml` | none |
 | Cells | about 26,000 a tile and 16,000 at the top, about 225,000 in all (ceilings 52,000 and 32,000) | tile 47,031 and top 23,105 placed, 399,353 placed in all; tile 49,203 on global routes | landing check of 48bb79b; Tile back end, third pass |
 | Coverage | 90% of lines and branches | 100% and 100% at the top and in the tile | landing check of 48bb79b |
-| Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 17 of 20 | landing check of 48bb79b |
+| Mutants | 85% of 30, 70% of 20 in control logic | top 29 of 30 and 17 of 20, tile 28 of 30 and 17 of 20 | Mutants, fourth run, f8780d6 |
 
 ## Status
 
