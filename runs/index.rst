@@ -310,6 +310,16 @@ The tile and top back-end runs used the RTL of bbec206 and the placed tile views
      - 0
      - not routed
      - not recorded (48,556 cells)
+   * - Tile back end, fourth pass, detailed route
+     - ecf81ad
+     - tile
+     - detailed route, pass 3 of 7 running
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 16,863 after pass 2
+     - not recorded
 
 Records of the runs that decided something:
 

@@ -197,3 +197,52 @@ The register-to-register paths are within 27 ps.
 So the next changes are in the lookup's input side: keeping the source compare of
 ``grp_rs1`` and ``grp_rs2`` together at the facing edge, or clocking its capture registers no
 earlier than the mean, before another route.
+
+A scratch drop run on the global-routed database of this pass, fed at the committed points of
+``signoff/cfu_tile_power.toml`` and given the instance powers of the third pass's sign-off run
+by instance name (30.2 mW of the 31.6 mW, since the repeaters of this placement have other
+names), gave 0.53% on VDD and 0.54% on VSS, worst beside the corridor (x below 20 um).
+That is an estimate: the sign-off command's drop check has not run on this pass.
+
+The scan shift simulation (``make scan-sim`` with ``TILE_NETLIST=build/cfu_tile/4_cts.v`` and
+the top's placed netlist of this session) passes through all 19 chains, with the new input
+buffers (3,288 scan flops a tile, 2,912 at the top).
+
+Detailed route
+--------------
+
+``make tile-route TILE_THREADS=12 TILE_ROUTE_ITERATIONS=6`` started at 19:58 and had not ended
+when this record was written, so this pass has no routed database, final stage, extraction or
+sign-off run.
+The router's counts after each pass, against the third pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations, fourth pass
+     - M6 markers, fourth pass
+     - Violations, third pass
+   * - 0
+     - 41,641
+     - 209
+     - 35,432
+   * - 1
+     - 17,859
+     - 142
+     - 14,587
+   * - 2
+     - 16,863
+     - 106
+     - 13,674
+
+The stubs no longer dominate M6: 106 markers there after pass 2, where the third pass still had
+893 after pass 3.
+But every pass so far is about 20% above the third pass, with M2 to M4 holding nearly all of
+it (6,814, 4,258 and 3,891 after pass 2, mostly end-of-line keep-out, spacing and shorts).
+The likely cause is the doubled M5 grid: every M5 strap meets the rails of its net through a
+stacked via from M2 to M5 every 1.08 um, so the tile now has twice as many such stacks, each
+taking M2 to M4 tracks around it.
+The drop estimate above leaves little room to thin the grid again, so the next step is to find
+a grid that stays under the share with fewer stacks through M2 to M4, measuring both the drop
+and the router's first pass on each candidate before another full route.

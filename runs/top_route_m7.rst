@@ -85,6 +85,10 @@ over the outer part of each tile and a strap in each corridor slot.
 Setup on the overflowing routes was -199.7 ps and hold -191.4 ps over both corners.
 After the clock tree the tile clock pins arrived at 290.6 ps against a target of 187.5 ps, and
 the top's registers spread over 160.8 ps.
+A scratch run of the clock-tree stage with SLVT buffers in the tile branch
+(``TILE_CLOCK_BUFFER=BUFx12f_ASAP7_75t_SL``, ``TILE_CLOCK_LEAF_BUFFER=BUFx24_ASAP7_75t_SL``)
+brought the pins to 265.6 ps, still 78 ps late, so the branch's 120 um trunk up the spine
+needs repeaters or the top's register tree a later target; neither was tried.
 
 The sample of the congestion report by region (``scripts/top_congestion.py``, first 20,000
 overflowing gcells) still puts most of it over the corridors:

@@ -33,10 +33,10 @@ Placement figures have ideal clocks, and later ones propagated clocks.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, tile | 1.0 GHz, setup slack at least 0 | WNS -26.0 ps, TNS -2.04 ns, after placement; -17.3 ps in the landing check of 48bb79b, before the grid and stub changes | Tile back end, fourth pass, 38bccd0 |
-| Core clock, tile, later stages | 1.0 GHz | WNS -48.5 ps after the clock tree, -129.9 ps (TNS -21.9 ns) on global routes, -167.4 ps (TNS -35.4 ns) on extracted parasitics of a route with 2,545 violations | Tile back end, third pass, 591e5d5 |
+| Core clock, tile, later stages | 1.0 GHz | fourth pass: WNS -48.9 ps after the clock tree, -209.0 ps (TNS -30.7 ns) on global routes, nearly all on port paths; third pass: -167.4 ps (TNS -35.4 ns) on extracted parasitics of a route with 2,545 violations | Tile back end, fourth pass, ecf81ad; Tile back end, third pass, 591e5d5 |
 | Core clock, top | 1.0 GHz, setup slack at least 0 | WNS +0.7 ps, TNS 0, after placement, every timing class met; -57.8 ps on `fold_enable` into tile 7 in the landing check of 0f41fdf, before a fold-enable register stood in each gap | landing check of 48bb79b; Top placement with a fold-enable register in each gap |
 | Core clock, top, later stages | 1.0 GHz | WNS -110.6 ps after the clock tree, with the tile clock pins 103 ps after their target, and -199.7 ps (TNS -32.5 ns) on global routes that overflow by 538,377 | Top global route with M7 restored over the tiles, 38bccd0 |
-| Hold | at least 0 at SS and FF | tile +3.0 ps at FF on extracted parasitics; top -7.8 ps at SS at placement with ideal clocks, -229.3 ps at FF after the tree on the RTL of bbec206 | Tile back end, third pass; landing check of 48bb79b; Top back end, first pass |
+| Hold | at least 0 at SS and FF | tile +5.6 ps at FF on global routes, +3.0 ps on the extracted parasitics of the third pass; top -7.8 ps at SS at placement with ideal clocks, -191.4 ps over both corners on overflowing global routes | Tile back end, fourth and third pass; landing check of 48bb79b; Top global route with M7 restored over the tiles |
 | Latency, west input register to east output register | at most 8 cycles | 7 cycles | bench run `test=workload`, landing check of 48bb79b |
 | Throughput | one group a cycle | 1.000 group a cycle | same run |
 | `map_*` input delay | 400 ps | met, +95.3 ps worst over all input ports, after placement | landing check of 48bb79b |
@@ -47,8 +47,8 @@ Placement figures have ideal clocks, and later ones propagated clocks.
 | Tile utilization | 52% | 52.0% at the floorplan | Tile back end, fourth pass, 38bccd0 |
 | Top channels | at most 12 um | spine 11.976 um, gaps 10.044 um | landing check of 48bb79b |
 | Outline | about 1.6 times as wide as tall | 408.186 x 255.420 um, 1.60 | same run |
-| Static IR drop | at most 3% at 1.25 times peak power | not measured; the feed points are in `signoff/*_power.toml` | none |
-| Cells | about 26,000 a tile and 16,000 at the top, about 225,000 in all (ceilings 52,000 and 32,000) | tile 47,031 and top 23,105 placed, 399,353 placed in all; tile 49,203 on global routes | landing check of 48bb79b; Tile back end, third pass |
+| Static IR drop | at most 3% at 1.25 times peak power (0.6% in the tile and 1.8% in the top grid at peak power) | tile 7.12% on VDD and 8.25% on VSS in the sign-off run of the third pass; about 0.53% and 0.54% estimated by a scratch run on the fourth pass's global routes with the new grid; top not measured | Tile back end, third and fourth pass |
+| Cells | about 26,000 a tile and 16,000 at the top, about 225,000 in all (ceilings 52,000 and 32,000) | tile 46,934 placed and 48,556 on global routes; top 23,105 placed; 399,353 placed in all in the landing check of 48bb79b | Tile back end, fourth pass; landing check of 48bb79b |
 | Coverage | 90% of lines and branches | 100% and 100% at the top and in the tile | landing check of 48bb79b |
 | Mutants | 85% of 30, 70% of 20 in control logic | top 29 of 30 and 17 of 20, tile 28 of 30 and 17 of 20 | Mutants, fourth run, f8780d6 |
 
@@ -70,32 +70,38 @@ The top's SDCs now hold the cells' 320 ps slew limit at the tile pins too, and t
 enable and the tie cells are buffered and split, which left 24 slew violations at placement
 (3,036 before).
 
-The tile's clock tree costs it about 55 ps, because its port budgets count from a register
-near the mean clock arrival while its first-stage registers are clocked early.
-Its global route now repairs slew in incremental rounds and ends with no overflow at
--157.0 ps (hold +9.5 ps at FF).
-The tree stage now builds from SLVT buffers, which gave -126.2 ps on the global route in a
-scratch build (hold -2.3 ps at FF).
-The corridor's lane-input stubs on M6 sat on adjacent tracks inside each other's end
-keep-out; they now keep a free track between them, and the floorplan stops on any such pair.
-The next route, four passes at 12 threads (about 2 hours 45 minutes), ended with 2,545
-violations, but 890 of its 893 M6 markers are still between lane-input nets at the stubs,
-where the router leaves a stub along M6 into its neighbour instead of dropping to M5, so
-the stubs' access has to change before the tile routes clean (run Tile back end, third
-pass).
-The final stage then wrote the database, parasitics and GDS: setup -167.4 ps at SS, hold
-+3.0 ps at FF, on the worst path an input from the group whose capture register is clocked
-47 ps before the register that the port budget counts from.
+The tile's third back-end pass ran every stage to GDS and into a sign-off run, which failed on
+the route's shorts and spacing (LVS and DRC), on 7.12% of static drop against the tile's 0.6%
+share, on an unbuffered scan input and on setup (run Tile back end, third pass).
+The fourth pass answers three of those in the floorplan (run Tile back end, fourth pass).
+The lane-input stubs now sit on four M6 rows, 0.128 um long and four tracks apart, because the
+router had run the 0.08 um stubs into each other.
+The tile's M5 pairs stand every 2.7 um, because with 5.4 um the rails and their vias alone
+dropped 0.64% under the corridor's lane buffers, and the top now puts an M7 strap in a slot
+after every three trunk columns, so that the corridor is fed from above every 4 um.
+Each scan chain takes its input through a buffer.
+The clock tree uses smaller sink clusters, which narrowed the spread of register clock
+arrivals from 76.0 to 61.7 ps.
+On its global routes the tile has no overflow, and its misses are port paths: the group's
+source register fields into the lookup at -209.0 ps, the level networks in at -84 ps and out
+at -43 ps, while register-to-register paths are within 27 ps.
 
-The top's global route overflows by 667,169 on M2 to M7 with the committed channel plan.
-A study with a 60 um corridor whose pins sit on the M7 tracks, 12 um gaps, a middle and a
-north channel and unbuffered corridor nets made every channel cut fit its crossings and cut
-the overflow to 486,384, but the corridors still overflow and the top's placed setup fell to
--133.8 ps, so that plan is not in the committed flow.
+The top's global route first lost every M7 track over the tiles, because the router copies a
+block's top obstruction onto the end layer of its range; with M8 closing the range at no
+capacity, M7 over the tiles is back, and the committed plan overflows by 538,377 instead of
+667,169 (run Top global route with M7 restored over the tiles).
+Most of what remains is over the corridors, where the router keeps about half the M7 tracks
+over a block, fewer than the 512 trunks need, so the trunks are to be routed as fixed wires on
+their tracks before the global route.
+The top's clock tree brings the tile clock pins 103 ps after their target.
 
-Not done yet: a clean detailed route of either level, any route of the top, the top's
-GDS, extraction and views, the power figure, the drop of each instance, flat timing on
-final netlists, and a whole sign-off run at the top (`make signoff`).
+The bench now has a full-group window sweep (`test=lanes`), and the tile's mutant check runs
+every test of the bench, which took its score from 12 to 28 of 30 (run Mutants, fourth run).
+
+Not done yet: a clean detailed route of either level (the tile's fourth route had not ended
+when this was written), a sign-off run of the tile's new grid, any detailed route of the top,
+the top's GDS, extraction and views, the power figure, the drop of each instance, flat timing
+on final netlists, and a whole sign-off run at both levels (`make signoff`).
 
 ## RTL freeze
 
