@@ -313,12 +313,12 @@ The tile and top back-end runs used the RTL of bbec206 and the placed tile views
    * - Tile back end, fourth pass, detailed route
      - ecf81ad
      - tile
-     - detailed route, pass 3 of 7 running
+     - detailed route, seven passes
      - not measured
      - not measured
      - not measured
      - 0
-     - 16,863 after pass 2
+     - 614
      - not recorded
 
 Records of the runs that decided something:

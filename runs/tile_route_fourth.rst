@@ -211,9 +211,14 @@ buffers (3,288 scan flops a tile, 2,912 at the top).
 Detailed route
 --------------
 
-``make tile-route TILE_THREADS=12 TILE_ROUTE_ITERATIONS=6`` started at 19:58 and had not ended
-when this record was written, so this pass has no routed database, final stage, extraction or
-sign-off run.
+``make tile-route TILE_THREADS=12 TILE_ROUTE_ITERATIONS=6`` ran passes 0 to 6, about 4 hours
+at 12 threads on a shared machine.
+The route ended with 614 violations, against 2,545 when the third pass stopped after four
+passes, and none on M6: M2 257, M3 138, M4 128, M5 42 and 49 on the vias, mostly end-of-line
+keep-out (295), shorts (127), end-of-line spacing (70) and metal spacing (65); 28 of them
+involve VDD or VSS.
+The antenna check found nothing.
+The sign-off run of this route was not run in this session.
 The router's counts after each pass, against the third pass:
 
 .. list-table::
@@ -235,10 +240,26 @@ The router's counts after each pass, against the third pass:
      - 16,863
      - 106
      - 13,674
+   * - 3
+     - 3,064
+     - not counted
+     - 2,545, where the third pass stopped
+   * - 4
+     - 1,503
+     - not counted
+     - not run
+   * - 5
+     - 876
+     - not counted
+     - not run
+   * - 6, final
+     - 614
+     - 0
+     - not run
 
-The stubs no longer dominate M6: 106 markers there after pass 2, where the third pass still had
-893 after pass 3.
-But every pass so far is about 20% above the third pass, with M2 to M4 holding nearly all of
+The stubs no longer dominate M6: 106 markers there after pass 2 and none at the end, where the
+third pass still had 893 after pass 3.
+But passes 0 to 3 ran about 20% above the third pass, with M2 to M4 holding nearly all of
 it (6,814, 4,258 and 3,891 after pass 2, mostly end-of-line keep-out, spacing and shorts).
 The likely cause is the doubled M5 grid: every M5 strap meets the rails of its net through a
 stacked via from M2 to M5 every 1.08 um, so the tile now has twice as many such stacks, each

@@ -98,8 +98,11 @@ The top's clock tree brings the tile clock pins 103 ps after their target.
 The bench now has a full-group window sweep (`test=lanes`), and the tile's mutant check runs
 every test of the bench, which took its score from 12 to 28 of 30 (run Mutants, fourth run).
 
-Not done yet: a clean detailed route of either level (the tile's fourth route had not ended
-when this was written), a sign-off run of the tile's new grid, any detailed route of the top,
+The tile's fourth detailed route ended after seven passes with 614 violations, none on M6,
+against 2,545 in the third pass (about 4 hours at 12 threads).
+
+Not done yet: a clean detailed route of either level, a sign-off run of the tile's fourth
+route and new grid, any detailed route of the top,
 the top's GDS, extraction and views, the power figure, the drop of each instance, flat timing
 on final netlists, and a whole sign-off run at both levels (`make signoff`).
 
