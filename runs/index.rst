@@ -313,10 +313,10 @@ The tile and top back-end runs used the RTL of bbec206 and the placed tile views
    * - Tile back end, fourth pass, detailed route
      - ecf81ad
      - tile
-     - detailed route, seven passes
-     - not measured
-     - not measured
-     - not measured
+     - detailed route of seven passes, final database and extraction
+     - -252.8
+     - -44.2
+     - +3.9 at FF
      - 0
      - 614
      - not recorded

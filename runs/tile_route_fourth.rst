@@ -218,7 +218,12 @@ passes, and none on M6: M2 257, M3 138, M4 128, M5 42 and 49 on the vias, mostly
 keep-out (295), shorts (127), end-of-line spacing (70) and metal spacing (65); 28 of them
 involve VDD or VSS.
 The antenna check found nothing.
-The sign-off run of this route was not run in this session.
+The final stage (``make build/cfu_tile/6_final.odb TILE_THREADS=14``) extracted the route: setup
+-252.8 ps (TNS -44.2 ns) at SS and hold +3.9 ps at FF, mean clock latency 273.4 ps, on the worst
+path the same ``grp_rs2[20]`` into ``r1_operand_b[6]``; the third pass had -167.4 ps.
+The routed picture, ``doc/images/cfu_tile_route.png``, now shows this pass
+(``make tile-route-image``).
+The GDS, timing views and sign-off run of this route were not run in this session.
 The router's counts after each pass, against the third pass:
 
 .. list-table::

@@ -33,10 +33,10 @@ Placement figures have ideal clocks, and later ones propagated clocks.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, tile | 1.0 GHz, setup slack at least 0 | WNS -26.0 ps, TNS -2.04 ns, after placement; -17.3 ps in the landing check of 48bb79b, before the grid and stub changes | Tile back end, fourth pass, 38bccd0 |
-| Core clock, tile, later stages | 1.0 GHz | fourth pass: WNS -48.9 ps after the clock tree, -209.0 ps (TNS -30.7 ns) on global routes, nearly all on port paths; third pass: -167.4 ps (TNS -35.4 ns) on extracted parasitics of a route with 2,545 violations | Tile back end, fourth pass, ecf81ad; Tile back end, third pass, 591e5d5 |
+| Core clock, tile, later stages | 1.0 GHz | fourth pass: WNS -48.9 ps after the clock tree, -209.0 ps (TNS -30.7 ns) on global routes, nearly all on port paths, -252.8 ps (TNS -44.2 ns) on the extracted parasitics of a route with 614 violations; third pass: -167.4 ps on a route with 2,545 | Tile back end, fourth pass, ecf81ad; Tile back end, third pass, 591e5d5 |
 | Core clock, top | 1.0 GHz, setup slack at least 0 | WNS +0.7 ps, TNS 0, after placement, every timing class met; -57.8 ps on `fold_enable` into tile 7 in the landing check of 0f41fdf, before a fold-enable register stood in each gap | landing check of 48bb79b; Top placement with a fold-enable register in each gap |
 | Core clock, top, later stages | 1.0 GHz | WNS -110.6 ps after the clock tree, with the tile clock pins 103 ps after their target, and -199.7 ps (TNS -32.5 ns) on global routes that overflow by 538,377 | Top global route with M7 restored over the tiles, 38bccd0 |
-| Hold | at least 0 at SS and FF | tile +5.6 ps at FF on global routes, +3.0 ps on the extracted parasitics of the third pass; top -7.8 ps at SS at placement with ideal clocks, -191.4 ps over both corners on overflowing global routes | Tile back end, fourth and third pass; landing check of 48bb79b; Top global route with M7 restored over the tiles |
+| Hold | at least 0 at SS and FF | tile +3.9 ps at FF on the extracted parasitics of the fourth pass; top -7.8 ps at SS at placement with ideal clocks, -191.4 ps over both corners on overflowing global routes | Tile back end, fourth and third pass; landing check of 48bb79b; Top global route with M7 restored over the tiles |
 | Latency, west input register to east output register | at most 8 cycles | 7 cycles | bench run `test=workload`, landing check of 48bb79b |
 | Throughput | one group a cycle | 1.000 group a cycle | same run |
 | `map_*` input delay | 400 ps | met, +95.3 ps worst over all input ports, after placement | landing check of 48bb79b |
@@ -99,7 +99,8 @@ The bench now has a full-group window sweep (`test=lanes`), and the tile's mutan
 every test of the bench, which took its score from 12 to 28 of 30 (run Mutants, fourth run).
 
 The tile's fourth detailed route ended after seven passes with 614 violations, none on M6,
-against 2,545 in the third pass (about 4 hours at 12 threads).
+against 2,545 in the third pass (about 4 hours at 12 threads), and on its extracted parasitics
+setup is -252.8 ps at SS, on the same group input path, and hold +3.9 ps at FF.
 
 Not done yet: a clean detailed route of either level, a sign-off run of the tile's fourth
 route and new grid, any detailed route of the top,
