@@ -102,3 +102,30 @@ Second review
      - serious
      - The core takes interrupts and debug halts only at rename-group boundaries. The interface document states this as an integration rule, and the materialize rule is unchanged.
      - integration rule in the interface document, no test in this block
+
+Changes found by the runs
+-------------------------
+
+These faults were found by the flow's own counts and runs after the reviews, and the plan was
+changed for them.
+The changes have not been through a separate review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Every corridor net has a trunk over each column and must cross the spine once. With the two shared gaps as the only crossing channels, the lower gap needed 1,384 nets on 587 tracks at the spine before any corridor net crossed.
+     - serious
+     - A 12 um middle channel between rows 1 and 2, shared gaps of 12 um, and no rows over the corridors in any channel. The tile outline was derived again for the new die height at the same utilization and aspect.
+     - track count of the run Top global route on the three-channel plan (``scripts/track_count.tcl``), every cut within its tracks
+   * - P2
+     - With repeaters kept off the corridor nets, a lane's net carried eight tile pins over both columns, about 124 fF, and its slew at the far tiles reached 1.1 ns against the 320 ps limit.
+     - serious
+     - Each corridor net is split by a buffer in the spine part of its crossing channel, which drives the far column's four pins.
+     - the placement of the run Top global route on the three-channel plan

@@ -445,9 +445,12 @@ Both take every write and reset alike, and the read returns the first.
      - 12 um
      - trunks of N0 to N3 and their repeaters
    * - Shared gaps, two
-     - 10 um
+     - 12 um
      - the group's fields to the tiles' facing edges, the tiles' outcomes to the east strip, the
-       east copy of R0 and the two ``FOLD_ENABLE`` registers
+       east copy of R0, the two ``FOLD_ENABLE`` registers, and corridor nets crossing the spine
+   * - Middle channel, between rows 1 and 2
+     - 12 um
+     - corridor nets crossing the spine; rows 1 and 2 turn their south edges to it, so it has no tile pins
    * - East strip
      - 8 um
      - materialize logic, event counting, R7, ``dsp_*`` pins
@@ -458,14 +461,21 @@ Both take every write and reset alike, and the read returns the first.
      - 2 um
      - outline only
 
-With a tile of width *W* and height *H*, the die is 2 *W* + 28 um wide and 4 *H* + 34 um
-tall, so a die 1.6 times as wide as tall needs *W* = 3.2 *H* + 13.2 um.
-The scan netlist of the tile has about 5,205 um2 of cells on the current RTL (landing check
-of 48bb79b), which at 52% utilization needs a core of about 10,010 um2.
-Both conditions together gave a tile of 183.168 x 53.190 um (189 rows) and a die of 394.362
-x 246.780 um for the RTL of the second tile placement, and a tile of 190.080 x 55.350 um
-(197 rows) and a die of 408.186 x 255.420 um for the current RTL (landing check of
-48bb79b).
+Every corridor net has a trunk over each column and must cross the spine once in a channel.
+With only the two shared gaps, the lower gap needed 1,384 nets on 587 tracks at the spine
+before any corridor net (run record Top back end, first pass), so the middle channel was added
+and the gaps widened to 12 um, and no row of a channel lies over a corridor (run record Top
+global route channel plan).
+No channel row over a corridor takes a cell, and the 512 corridor nets get no repeaters.
+
+With a tile of width *W* and height *H*, the die is 2 *W* + 28 um wide and 4 *H* + 50 um
+tall, so a die 1.6 times as wide as tall needs *W* = 3.2 *H* + 26 um.
+The scan netlist of the tile has about 5,205 um2 of cells on the frozen RTL, which at 52%
+utilization needs a core of about 10,010 um2.
+Both conditions give a tile of 196.992 x 53.460 um (190 rows) and a die of 422.010 x 264.060
+um.
+The two-gap plan gave a tile of 190.080 x 55.350 um and a die of 408.186 x 255.420 um on the
+same RTL.
 The plan's outline of 320 x 200 um assumed 26,000 cells a tile, and the tile came out at
 about 40,000 (see the run record Window depth study).
 

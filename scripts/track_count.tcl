@@ -58,6 +58,19 @@ set gaps [list \
     [list [[[dict get $at 0 0] getBBox] yMax] [[[dict get $at 0 1] getBBox] yMin]] \
     [list [[[dict get $at 0 2] getBBox] yMax] [[[dict get $at 0 3] getBBox] yMin]]]
 set west_edge [[$west_tile getBBox] xMin]
+
+# Channels that can carry a crossing of the spine: the two gaps, and the channel between the row pairs and
+# the north margin where they are at least 1 um wide
+set crossing_channels [list gap0 {*}[lindex $gaps 0] gap1 {*}[lindex $gaps 1]]
+set middle_low [[[dict get $at 0 1] getBBox] yMax]
+set middle_high [[[dict get $at 0 2] getBBox] yMin]
+if {$middle_high - $middle_low >= $dbu} {
+    lappend crossing_channels middle $middle_low $middle_high
+}
+set north_low [[[dict get $at 0 3] getBBox] yMax]
+if {[[$block getDieArea] yMax] - $north_low >= $dbu} {
+    lappend crossing_channels north $north_low [[$block getDieArea] yMax]
+}
 set east_edge [[$east_tile getBBox] xMax]
 if {$spine_x1 <= $spine_x0} {
     error "track_count: the columns overlap, no spine"
@@ -233,7 +246,7 @@ proc strip_of {x y} {
 # Turn each net's touches into vertical runs per channel and crossings per gap
 set runs {}
 set crossings {}
-set bridges {0 0}
+set bridge_nets {}
 dict for {name touches} $points {
     set channels {}
     set cells {}
@@ -259,16 +272,11 @@ dict for {name touches} $points {
         }
     }
 
-    # A net on both corridors crosses the spine in the gap that has fewer such nets so far
+    # Hold back a net on both corridors until every other crossing is counted
     if {[dict exists $channels corridor0] && [dict exists $channels corridor1]} {
-        set gap [expr {[lindex $bridges 0] <= [lindex $bridges 1] ? 0 : 1}]
-        lset bridges $gap [expr {[lindex $bridges $gap] + 1}]
-        set gap_y [expr {([lindex $gaps $gap 0] + [lindex $gaps $gap 1]) / 2}]
-        foreach column {0 1} {
-            lassign [lindex $corridors $column] x0 x1
-            dict lappend channels gap$gap [list [expr {($x0 + $x1) / 2}] $gap_y]
-            dict lappend channels corridor$column [list [expr {($x0 + $x1) / 2}] $gap_y]
-        }
+        lappend bridge_nets [list $name [dict get $channels corridor0] [dict get $channels corridor1]]
+        dict unset channels corridor0
+        dict unset channels corridor1
     }
 
     # A gap net reaches its strip cells at the gap's end, and south strip cells over the tiles on M7
@@ -308,7 +316,6 @@ dict for {name touches} $points {
         }
     }
 }
-puts [format "track_count: %d and %d corridor nets cross the spine in the two gaps" {*}$bridges]
 
 # Count the nets over a cut
 proc over_cut {spans cut} {
@@ -320,6 +327,53 @@ proc over_cut {spans cut} {
     }
     return $count
 }
+
+# Free horizontal tracks of a crossing channel at the spine
+proc spine_supply {y0 y1} {
+    global spine_x0 spine_x1
+    set cut_x [expr {($spine_x0 + $spine_x1) / 2}]
+    set supply 0
+    foreach layer {M2 M4 M6} {
+        incr supply [free_tracks $layer $y0 $y1 [expr {$cut_x - 100}] [expr {$cut_x + 100}]]
+    }
+    return $supply
+}
+
+# Send each corridor net across the spine in the channel with the most tracks left there
+set spine_middle [expr {($spine_x0 + $spine_x1) / 2}]
+set room {}
+foreach {channel y0 y1} $crossing_channels {
+    set spans [expr {[dict exists $crossings $channel] ? [dict get $crossings $channel] : {}}]
+    dict set room $channel [expr {[spine_supply $y0 $y1] - [over_cut $spans $spine_middle]}]
+    dict set bridges $channel 0
+}
+foreach bridge $bridge_nets {
+    lassign $bridge name west_places east_places
+    set best ""
+    dict for {channel left} $room {
+        if {$best eq "" || $left > [dict get $room $best]} {
+            set best $channel
+        }
+    }
+    dict incr room $best -1
+    dict incr bridges $best
+    foreach {channel y0 y1} $crossing_channels {
+        if {$channel eq $best} {
+            set cross_y [expr {($y0 + $y1) / 2}]
+        }
+    }
+    dict lappend crossings $best [list [expr {([lindex $corridors 0 0] + [lindex $corridors 0 1]) / 2}] \
+        [expr {([lindex $corridors 1 0] + [lindex $corridors 1 1]) / 2}]]
+    foreach column {0 1} places [list $west_places $east_places] {
+        set ys [list $cross_y]
+        foreach spot $places {
+            lappend ys [lindex $spot 1]
+        }
+        set ys [lsort -integer $ys]
+        dict lappend runs corridor$column [list [lindex $ys 0] [lindex $ys end]]
+    }
+}
+puts "track_count: [llength $bridge_nets] corridor nets cross the spine, by channel: $bridges"
 
 # Cuts across each vertical channel at the middle of every tile row and gap
 set row_cuts {}
@@ -361,10 +415,9 @@ foreach {channel x0 x1 layers} $vertical_channels {
     }
 }
 
-# Cuts across each gap at the spine, the corridor edges and the middle of each column, with the M2 rails of the gap rows taken out
-foreach gap {0 1} {
-    lassign [lindex $gaps $gap] y0 y1
-    set spans [expr {[dict exists $crossings gap$gap] ? [dict get $crossings gap$gap] : {}}]
+# Cuts across each crossing channel at the spine, the corridor edges and the middle of each column, with the M2 rails of its rows taken out
+foreach {gap y0 y1} $crossing_channels {
+    set spans [expr {[dict exists $crossings $gap] ? [dict get $crossings $gap] : {}}]
     set gap_cuts [list \
         west_middle [expr {($west_edge + [lindex $corridors 0 0]) / 2}] \
         west_corridor [lindex $corridors 0 0] \
@@ -378,8 +431,8 @@ foreach gap {0 1} {
         }
         set demand [over_cut $spans $cut_x]
         set use [expr {$supply ? 100.0 * $demand / $supply : ($demand ? 999.0 : 0.0)}]
-        puts [format "%-11s %-6s %-9s %7d %7d %5.0f%%" gap$gap [string range $cut_name 0 5] M2+M4+M6 $supply $demand $use]
-        lappend table [list gap$gap $cut_name M2+M4+M6 $supply $demand [format %.1f $use]]
+        puts [format "%-11s %-6s %-9s %7d %7d %5.0f%%" $gap [string range $cut_name 0 5] M2+M4+M6 $supply $demand $use]
+        lappend table [list $gap $cut_name M2+M4+M6 $supply $demand [format %.1f $use]]
         if {$demand > $supply} {
             incr over
         }

@@ -19,7 +19,7 @@ foreach inst [$block getInsts] {
 set dbu [$block getDbUnitsPerMicron]
 set cell_area [expr {$cell_area / $dbu / $dbu}]
 set utilization 0.52
-set aspect [expr {50.5 / 180.0}]
+set aspect [expr {51.3 / 195.3}]
 set core_area [expr {$cell_area / $utilization}]
 set row_height 0.27
 set rows [expr {int(ceil(sqrt($core_area * $aspect) / $row_height))}]

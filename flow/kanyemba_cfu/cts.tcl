@@ -140,6 +140,8 @@ puts [format "cts: tile insertion delay %.1f ps slow, %.1f ps fast, from the til
 
 # Mean arrival at the tile clock pins, in ps, at one corner
 proc tile_arrival {corner} {
+    # Bring the timing up to date after the last buffer, since reading a pin's arrival does not
+    sta::worst_slack_cmd max
     set total 0.0
     set count 0
     foreach pin [get_pins u_tile_*/clk] {
@@ -153,11 +155,43 @@ proc tile_arrival {corner} {
     return [expr {$total / $count}]
 }
 
-# Pad the branch at its foot until the tile registers, at the tile pin plus the insertion delay, meet the mean of the top's registers at the slow corner
-# A nonzero shift moves the tiles later than that on purpose, which the group broadcast gains and the tile outputs lose
+# Pad the register tree at its root while the tile registers, at the tile pin plus the insertion delay, come after the mean of
+# the top's registers at the slow corner
+# The routed tile's own tree takes about 290 ps, more than the top's register tree, and even the shortest branch up the
+# spine reaches the tile pins at about 265 ps, so the top's registers are the ones to move.
 estimate_parasitics -placement
-set register_mean [mean_clock_arrival clk slow]
-set target [expr {$register_mean - [dict get $insertion slow] + $::env(TILE_CLOCK_SHIFT_PS)}]
+set register_loads {}
+foreach iterm [$port_net getITerms] {
+    if {[[$iterm getInst] getName] ne "clk_tile_delay_0"} {
+        lappend register_loads $iterm
+    }
+}
+set clock_pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set root_x [expr {([$clock_pin_box xMin] + [$clock_pin_box xMax]) / 2}]
+set root_y [expr {max([$clock_pin_box yMin], [um 1.0])}]
+set root_delays 0
+while {1} {
+    set register_mean [mean_clock_arrival clk slow]
+    set target [expr {$register_mean - [dict get $insertion slow] + $::env(TILE_CLOCK_SHIFT_PS)}]
+    set arrival [tile_arrival slow]
+    if {$arrival <= $target + 10.0 || $root_delays >= 40} {
+        break
+    }
+    set step_net [add_clock_net clk_register_delay_$root_delays]
+    set input [expr {$root_delays == 0 ? $port_net : [$block findNet clk_register_delay_[expr {$root_delays - 1}]]}]
+    foreach iterm $register_loads {
+        $iterm disconnect
+        $iterm connect $step_net
+    }
+    add_clock_buffer clk_register_delay_$root_delays $::env(TILE_CLOCK_DELAY_BUFFER) $root_x $root_y $input $step_net
+    incr root_delays
+    estimate_parasitics -placement
+}
+puts [format "cts: %d delay buffers at the register tree's root, register mean %.1f ps, tile pins %.1f ps, target %.1f ps" \
+    $root_delays $register_mean $arrival $target]
+
+# Pad the branch at its foot until the tile registers meet the mean of the top's registers at the slow corner
+# A nonzero shift moves the tiles later than that on purpose, which the group broadcast gains and the tile outputs lose
 set delays 1
 while {1} {
     set arrival [tile_arrival slow]
@@ -245,7 +279,7 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
     incr cells
-    if {[string match clkbuf* [$inst getName]] || [string match clk_tile_* [$inst getName]] || [string match delaybuf* [$inst getName]]} {
+    if {[string match clkbuf* [$inst getName]] || [string match clk_tile_* [$inst getName]] || [string match clk_register_* [$inst getName]] || [string match delaybuf* [$inst getName]]} {
         incr clock_buffers
     }
 }

@@ -68,7 +68,8 @@ set south_strip $::env(STRIP_SOUTH_UM)
 set north_margin $::env(NORTH_MARGIN_UM)
 set spine $::env(SPINE_UM)
 set gap $::env(GAP_UM)
-foreach {name width} [list spine $spine gap $gap west $west_strip east $east_strip south $south_strip] {
+set middle $::env(MIDDLE_UM)
+foreach {name width} [list spine $spine gap $gap middle $middle west $west_strip east $east_strip south $south_strip north $north_margin] {
     if {$width > 12.0} {
         error "floorplan: $name channel of $width um is over the 12 um limit"
     }
@@ -78,7 +79,7 @@ foreach {name width} [list spine $spine gap $gap west $west_strip east $east_str
 set site_width 0.054
 set row_height 0.270
 set die_width [expr {$west_strip + 2 * $tile_width + $spine + $east_strip}]
-set die_height [expr {$south_strip + 4 * $tile_height + 2 * $gap + $north_margin}]
+set die_height [expr {$south_strip + 4 * $tile_height + 2 * $gap + $middle + $north_margin}]
 set die_width [expr {ceil($die_width / $site_width) * $site_width}]
 set die_height [expr {ceil($die_height / $row_height) * $row_height}]
 
@@ -91,7 +92,7 @@ puts [format "floorplan: die %.3f x %.3f um, aspect %.2f" $die_width $die_height
 set column_x [list $west_strip [expr {$west_strip + $tile_width + $spine}]]
 set row_y [list $south_strip]
 lappend row_y [expr {[lindex $row_y 0] + $tile_height + $gap}]
-lappend row_y [expr {[lindex $row_y 1] + $tile_height}]
+lappend row_y [expr {[lindex $row_y 1] + $tile_height + $middle}]
 lappend row_y [expr {[lindex $row_y 2] + $tile_height + $gap}]
 
 # Mirror the west column about the vertical axis and the upper row of each pair about the horizontal axis
@@ -241,6 +242,8 @@ proc off_track_pins {inst} {
 }
 
 # Place the tiles row by row, each row starting above the aligned row below it
+# A row after a channel starts one alignment period (192 nm, the common step of the M4 and M6 tracks) short of
+# the channel width, so that the shift that puts its pins on track keeps the channel within its width.
 set row_start [um $south_strip]
 foreach row {0 1 2 3} {
     set row_top $row_start
@@ -255,7 +258,7 @@ foreach row {0 1 2 3} {
         dict set shifts $slot [align_tile $inst]
         set row_top [expr {max($row_top, [[$inst getBBox] yMax])}]
     }
-    set row_start [expr {$row_top + ($row % 2 == 0 ? [um $gap] : 0)}]
+    set row_start [expr {$row_top + [um [expr {$row % 2 == 0 ? $gap : $middle}]] - 192}]
 }
 
 # Check each tile's pins against the tracks
@@ -312,6 +315,7 @@ set inner_top [edge row_3 high]
 set channels [list \
     spine [list $spine_x0 [edge row_0 low] $spine_x1 $inner_top] \
     gap_low [list $west_strip [edge row_0 high] [expr {$die_width - $east_strip}] [edge row_1 low]] \
+    middle [list $west_strip [edge row_1 high] [expr {$die_width - $east_strip}] [edge row_2 low]] \
     gap_high [list $west_strip [edge row_2 high] [expr {$die_width - $east_strip}] [edge row_3 low]] \
     north [list $west_strip $inner_top [expr {$die_width - $east_strip}] $die_height] \
     corridor_west [list [expr {$spine_x0 - $corridor}] [edge row_0 low] $spine_x0 $inner_top] \
@@ -323,6 +327,76 @@ set spine_region [odb::dbRegion_create $block spine]
 odb::dbBox_create $spine_region [um $x0] [um $y0] [um $x1] [um $y1]
 $spine_region setRegionType INCLUSIVE
 puts [format "floorplan: spine fence %.3f to %.3f um, from %.3f to %.3f um" $x0 $x1 $y0 $y1]
+
+# Cut the rows of each horizontal channel over the corridors, where the corridor nets cross the spine
+# Left whole, these rows took half of the top's logic next to the tile pins, and its nets then filled the tracks
+# that the crossings need at the spine. Rows are cut rather than blocked, because taps placed later would stand
+# in a blockage and fail the placement check.
+proc cut_rows_across {x0 x1 y0 y1} {
+    set block [ord::get_db_block]
+    set cut 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] < $y0 || [$box yMax] > $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} {
+            continue
+        }
+        set site [$row getSite]
+        set step [$site getWidth]
+        lassign [$row getOrigin] origin_x origin_y
+        set name [$row getName]
+        set orient [$row getOrient]
+        set right_x [expr {$origin_x + (($x1 - $origin_x + $step - 1) / $step) * $step}]
+        set left_sites [expr {max(0, ($x0 - $origin_x) / $step)}]
+        set right_sites [expr {max(0, ([$box xMax] - $right_x) / $step)}]
+        odb::dbRow_destroy $row
+        if {$left_sites > 0} {
+            odb::dbRow_create $block ${name}_a $site $origin_x $origin_y $orient HORIZONTAL $left_sites $step
+        }
+        if {$right_sites > 0} {
+            odb::dbRow_create $block ${name}_b $site $right_x $origin_y $orient HORIZONTAL $right_sites $step
+        }
+        incr cut
+    }
+    return $cut
+}
+foreach name {gap_low middle gap_high north} {
+    lassign [dict get $channels $name] x0 y0 x1 y1
+    set cut 0
+    incr cut [cut_rows_across [um [expr {$spine_x0 - $corridor}]] [um $spine_x0] [um $y0] [um $y1]]
+    incr cut [cut_rows_across [um $spine_x1] [um [expr {$spine_x1 + $corridor}]] [um $y0] [um $y1]]
+    puts [format "floorplan: %d rows of the %s channel cut over the corridors" $cut $name]
+}
+
+# Keep repeaters off the corridor nets
+# A repeater of a corridor net stands either over a tile, where no horizontal wire reaches it from the trunk, or
+# in a channel, where its own wires take the crossings' tracks.
+set corridor_terms {}
+foreach mterm [$tile_master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+        foreach geometry [$mpin getGeometry] {
+            if {[[$geometry getTechLayer] getName] eq "M6" && [$geometry xMin] > 0 && [$geometry xMax] < [$tile_master getWidth]} {
+                dict set corridor_terms [$mterm getName] 1
+            }
+        }
+    }
+}
+set untouched 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq "cfu_tile" && [dict exists $corridor_terms [[$iterm getMTerm] getName]]} {
+            $net setDoNotTouch 1
+            incr untouched
+            break
+        }
+    }
+}
+if {$untouched != 512} {
+    error "floorplan: $untouched corridor nets found, expected 512"
+}
+puts "floorplan: $untouched corridor nets kept free of repeaters"
 
 # Record the channel geometry for the later stages and the track count
 set geometry [open $build_dir/floorplan.tsv w]

@@ -78,7 +78,7 @@ proc port_y {inst} {
 # Left free, the placer spread the copy along both gaps and into the west strip, up to 330 um from its loads, because its
 # wire length is the same anywhere between the map pins and the east tiles.
 # A flop with loads in both gaps goes to the one nearer its map pin, and every flop is legalized with the rest after placement.
-set east_x0 [lindex [dict get $boxes spine] 2]
+set east_x0 [lindex [dict get $boxes corridor_east] 2]
 
 # Leave about a scan flop's width before the east strip
 set east_x1 [expr {[lindex [dict get $boxes east_strip] 0] - 2.0}]
@@ -134,7 +134,8 @@ puts [format "place: %d flops of the east copy held east of x %.1f um, %d in gap
 # With one register left free, the placer put it in the south strip beside the register port, 190 um below
 # the upper gap, and tiles 4 to 7 got fold_enable with a slew of 1.02 ns and -57.8 ps of setup slack. Held
 # at the lower gap it still missed by 10.3 ps at u_tile_7, since the wire up to the upper gap runs beside the
-# spine, where only N-network repeaters may stand.
+# spine, where only N-network repeaters may stand. The gap has no rows over the corridor, so the flops stand
+# just west of it.
 set enable_flops {}
 foreach inst [$block getInsts] {
     if {[string match u_csr_registers.fold_enable_q* [$inst getName]] || [string match u_csr_registers.fold_enable_high_q* [$inst getName]]} {
@@ -144,7 +145,7 @@ foreach inst [$block getInsts] {
 if {[llength $enable_flops] != 8} {
     error "place: [llength $enable_flops] flops of the fold-enable register and its copy, not 8"
 }
-set enable_x [expr {round(([lindex [dict get $boxes spine] 0] - 3.0) * $dbu)}]
+set enable_x [expr {round(([lindex [dict get $boxes corridor_west] 0] - 3.0) * $dbu)}]
 set enable_gaps {gap_low 0 gap_high 0}
 foreach inst $enable_flops {
     set loads [tile_loads [[$inst findITerm QN] getNet]]
@@ -191,6 +192,128 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }
+
+# Split each corridor net at the spine, in the channel where it crosses to the other column
+# Left whole, a lane's net runs over both columns with eight tile pins (124 fF) and reached a slew of 1.1 ns.
+# A buffer in the spine drives the far column's four pins, and it stands in a crossing channel, so that
+# both halves reach it without a horizontal wire over a tile. Locked and untouched, because a repeater
+# anywhere else on these nets is out of reach of its trunk. The split follows global placement, because the
+# placer diverged (GPL-0305) with the locked buffers standing in the blocked spine.
+set corridor_nets {}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch] && [$net getSigType] eq "SIGNAL"} {
+        lappend corridor_nets $net
+    }
+}
+set corridor_nets [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $corridor_nets]
+if {[llength $corridor_nets] != 512} {
+    error "place: [llength $corridor_nets] corridor nets, expected 512"
+}
+set split_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+lassign [dict get $boxes spine] spine_x0 spine_y0 spine_x1 spine_y1
+
+# Free sites of each crossing channel inside the spine, one buffer width and a site apart, clear of the taps
+proc channel_slots {channel width} {
+    global block boxes dbu spine_x0 spine_x1
+    lassign [dict get $boxes $channel] x0 y0 x1 y1
+    set low_x [expr {round($spine_x0 * $dbu)}]
+    set high_x [expr {round($spine_x1 * $dbu)}]
+    set near {}
+    foreach inst [$block getInsts] {
+        set inst_box [$inst getBBox]
+        if {[$inst_box xMax] > $low_x && [$inst_box xMin] < $high_x && [$inst_box yMax] > round($y0 * $dbu) && [$inst_box yMin] < round($y1 * $dbu)} {
+            lappend near $inst_box
+        }
+    }
+    set slots {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] < round($y0 * $dbu) || [$box yMax] > round($y1 * $dbu) || [$box xMax] <= $low_x || [$box xMin] >= $high_x} {
+            continue
+        }
+        set step [[$row getSite] getWidth]
+        set taken {}
+        foreach inst_box $near {
+            if {[$inst_box yMin] < [$box yMax] && [$inst_box yMax] > [$box yMin]} {
+                lappend taken [list [$inst_box xMin] [$inst_box xMax]]
+            }
+        }
+        lassign [$row getOrigin] origin_x origin_y
+        set x [expr {$origin_x + (max($low_x, [$box xMin]) - $origin_x + $step - 1) / $step * $step + $step}]
+        while {$x + $width + $step <= min($high_x, [$box xMax])} {
+            set clear 1
+            foreach span $taken {
+                if {$x < [lindex $span 1] + $step && $x + $width + $step > [lindex $span 0]} {
+                    set clear 0
+                    set x [expr {$origin_x + ([lindex $span 1] - $origin_x + $step - 1) / $step * $step + $step}]
+                    break
+                }
+            }
+            if {!$clear} continue
+            lappend slots [list $x [$box yMin] [$row getOrient]]
+            set x [expr {$x + $width + $step}]
+        }
+    }
+    return $slots
+}
+
+# Spread the nets over the channels by the tracks that each has left at the spine, three in every thirteen
+# to each shared gap and the rest to the middle channel
+set shares {gap_low gap_low gap_low gap_high gap_high gap_high middle middle middle middle middle middle middle}
+foreach channel {gap_low gap_high middle} {
+    dict set free_slots $channel [channel_slots $channel [$split_master getWidth]]
+}
+set index 0
+foreach net $corridor_nets {
+    set channel [lindex $shares [expr {$index % [llength $shares]}]]
+    set slots [dict get $free_slots $channel]
+    if {[llength $slots] == 0} {
+        error "place: no free site left in the spine part of the $channel channel"
+    }
+    lassign [lindex $slots 0] x y orient
+    dict set free_slots $channel [lrange $slots 1 end]
+
+    # Find the driving tile's column, and move the other column's pins to the buffer's output
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq ""} {
+        error "place: corridor net [$net getName] has no driver"
+    }
+    set driver_west [expr {[[[$driver getInst] getBBox] xMax] <= round($spine_x0 * $dbu)}]
+    set far {}
+    foreach iterm [$net getITerms] {
+        set west [expr {[[[$iterm getInst] getBBox] xMax] <= round($spine_x0 * $dbu)}]
+        if {[$iterm isInputSignal] && $west != $driver_west} {
+            lappend far $iterm
+        }
+    }
+    if {[llength $far] != 4} {
+        error "place: corridor net [$net getName] has [llength $far] pins in the far column, expected 4"
+    }
+    set name corridor_split_$index
+    set buffer [odb::dbInst_create $block $split_master $name]
+    set far_net [odb::dbNet_create $block $name]
+    $net setDoNotTouch 0
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $far_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $far_net
+    $net setDoNotTouch 1
+    $far_net setDoNotTouch 1
+    $buffer setOrient $orient
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus LOCKED
+    $buffer setDoNotTouch 1
+    dict incr split_count $channel
+    incr index
+}
+puts "place: $index corridor nets split at the spine, by channel: $split_count"
 
 # Legalize with room to pull cells that the placer left over a tile out to the nearest channel row
 detailed_placement -max_displacement {120 60}

@@ -156,7 +156,12 @@ proc legalize_with_spine {} {
     global block spine_box spine_region
     detailed_placement -max_displacement {120 60}
     set intruders [spine_intruders]
-    set members [$spine_region getRegionInsts]
+    set members {}
+    foreach inst [$spine_region getRegionInsts] {
+        if {[$inst getPlacementStatus] ne "LOCKED"} {
+            lappend members $inst
+        }
+    }
     if {[llength $intruders] > 0} {
         foreach inst $members {
             $inst setPlacementStatus FIRM

@@ -24,7 +24,8 @@ STRIP_EAST_UM ?= 8
 STRIP_SOUTH_UM ?= 12
 NORTH_MARGIN_UM ?= 2
 SPINE_UM ?= 12
-GAP_UM ?= 10
+GAP_UM ?= 12
+MIDDLE_UM ?= 12
 
 # Placement and repair settings
 PLACE_DENSITY ?= 0.6
@@ -62,7 +63,7 @@ TOP_OPENROAD = openroad -exit -no_init -threads $(TOP_THREADS)
 
 export FLOW_HOME
 export TOP_FLOW TOP_BUILD TOP_NETLIST TOP_SDC TOP_SHIFT_SDC TILE_LEF TILE_LIB
-export STRIP_WEST_UM STRIP_EAST_UM STRIP_SOUTH_UM NORTH_MARGIN_UM SPINE_UM GAP_UM
+export STRIP_WEST_UM STRIP_EAST_UM STRIP_SOUTH_UM NORTH_MARGIN_UM SPINE_UM GAP_UM MIDDLE_UM
 export STRIP_WEST_CELLS STRIP_EAST_CELLS STRIP_SOUTH_CELLS
 export PLACE_DENSITY MAX_WIRE_UM SPLIT_BUFFER REPAIR_TNS_PCT REPAIR_PASSES
 export TILE_FAST_LIB TOP_DONT_USE CTS_BUFFERS CTS_ROOT_BUFFER CTS_OPTIONS
@@ -91,7 +92,7 @@ $(TOP_STAMPS)/%.md5: top-force
 # Refresh the settings stamp only when a channel width, a strip cell pattern, a view or the source list changes
 $(TOP_SETTINGS): top-force
 	@mkdir -p $(@D)
-	@echo "$(STRIP_WEST_UM) $(STRIP_EAST_UM) $(STRIP_SOUTH_UM) $(NORTH_MARGIN_UM) $(SPINE_UM) $(GAP_UM)" > $@.new
+	@echo "$(STRIP_WEST_UM) $(STRIP_EAST_UM) $(STRIP_SOUTH_UM) $(NORTH_MARGIN_UM) $(SPINE_UM) $(GAP_UM) $(MIDDLE_UM)" > $@.new
 	@echo "$(STRIP_WEST_CELLS) | $(STRIP_EAST_CELLS) | $(STRIP_SOUTH_CELLS) | $(TILE_LEF) | $(TILE_LIB) | $(TOP_RTL)" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: settings changed"; fi
 

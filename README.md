@@ -115,10 +115,16 @@ utilization and 1.6 aspect it gives the outline below (derivation in `flow/cfu_t
 
 | Outline | Value |
 |---|---|
-| Die, width x height | 408.186 x 255.420 um |
-| Die area | 104,258.9 um2 |
-| Tile, width x height | 190.080 x 55.350 um, 197 rows |
+| Die, width x height | 422.010 x 264.060 um |
+| Die area | 111,436.0 um2 |
+| Tile, width x height | 196.992 x 53.460 um, 190 rows |
 | Tile utilization at the floorplan | 52.0% |
+
+The outline first declared with the freeze, 408.186 x 255.420 um with a tile of 190.080 x
+55.350 um, had two 10 um gaps as the only channels across the spine.
+The track count of the top's first route found 1,384 nets for 587 tracks in the lower gap at
+the spine, so the plan now has a 12 um middle channel between rows 1 and 2 and 12 um gaps, and
+the outline was derived again for it (run record Top global route on the three-channel plan).
 
 A later RTL change needs a reason from a report, a review or a failing test, named in its
 commit.

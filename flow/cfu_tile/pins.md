@@ -53,8 +53,8 @@ corridor pins land on the top's M7 tracks.
 
 | Resource | Supply | Demand | Use |
 |---|---|---|---|
-| Inner edge places on a 55 um edge, M4 and M6 every other free track | 929 | 613 pins | 66% |
-| Facing edge places on a 190 um edge, M5 every free track | 3,165 | 358 pins | 11% |
+| Inner edge places on a 53 um edge, M4 and M6 every other free track | 894 | 613 pins | 69% |
+| Facing edge places on a 197 um edge, M5 every free track | 3,277 | 358 pins | 11% |
 | M7 tracks in one corridor, 45 um at 0.064 um | 703 | 512 trunks, 659 tracks with the strap slots | 73% of the tracks for trunks |
 | M6 tracks under the corridor columns | 9 per band, 8 bands | 576 shapes | clear of the straps |
 
