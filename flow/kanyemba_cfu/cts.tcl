@@ -183,7 +183,7 @@ while {1} {
         $iterm disconnect
         $iterm connect $step_net
     }
-    add_clock_buffer clk_register_delay_$root_delays $::env(TILE_CLOCK_DELAY_BUFFER) $root_x $root_y $input $step_net
+    add_clock_buffer clk_register_delay_$root_delays $::env(CTS_ROOT_BUFFER) $root_x $root_y $input $step_net
     incr root_delays
     estimate_parasitics -placement
 }

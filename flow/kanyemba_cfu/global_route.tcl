@@ -1,17 +1,37 @@
-# Top global routing and repair on its parasitics
+# Top global routing
 
 source [file join [file dirname [info script]] load.tcl]
-source [file join [file dirname [info script]] corners.tcl]
 
-read_corner_libraries
 read_db $build_dir/4_2_shift_hold.odb
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
-set_wire_models
 set block [ord::get_db_block]
-set_dont_use $::env(TOP_DONT_USE)
 file mkdir $build_dir/reports
+
+# Route against an abstract of the tile without its M6 obstruction, and block M6 over each tile by an obstruction of the top's own
+# The router halves a layer over a block that obstructs the layer below, for via access, so it kept about 3 of the 8 M7 tracks in
+# a corridor gcell and saw the 512 trunks overflow, while the top's trunks need no via into the tile but onto its corridor pins.
+# With this abstract the M7 resources rose from 1,458,420 to 2,440,263. No library is read in this session, because swapping a
+# master that the timer knows stopped OpenROAD (signal 11).
+set route_lef $build_dir/cfu_tile_route.lef
+exec python3 [file join [file dirname [info script]] .. .. scripts top_route_lef.py] $::env(TILE_LEF) $route_lef cfu_tile_route >@ stdout
+read_lef $route_lef
+set route_master [[ord::get_db] findMaster cfu_tile_route]
+set m6 [[[ord::get_db] getTech] findLayer M6]
+set swapped 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "cfu_tile"} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {![$inst swapMaster $route_master]} {
+        error "global_route: [$inst getName] does not take the routing abstract"
+    }
+    odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    incr swapped
+}
+if {$swapped != 8} {
+    error "global_route: $swapped tiles found, expected 8"
+}
+puts "global_route: 8 tiles on the routing abstract, M6 blocked over each"
 
 # Route signals and clocks on M2 to M7, because M8 and M9 carry only the power mesh
 # M8 closes the range with no capacity. The router copies a block's obstruction on the layer below the
@@ -24,44 +44,8 @@ pin_access
 
 # Finish the routes even where congestion stays, so that the overflow can be read and judged
 global_route -congestion_report_file $build_dir/reports/5_1_congestion.rpt -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) -allow_congestion -verbose
-
-# Time on the global routes before repair
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-
-# Repair setup and hold on the routed parasitics, rerouting only the nets that change
-# The repair is a setting, because on an overflowing route its parasitics are too far from any routable result to guide it
-if {$::env(ROUTE_REPAIR)} {
-    global_route -start_incremental
-    repair_design
-    repair_timing -setup -setup_margin 0 -repair_tns $::env(REPAIR_TNS_PCT) -max_passes $::env(REPAIR_PASSES)
-    if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 10} message]} {
-        puts "global_route: hold repair stopped: $message"
-    }
-    detailed_placement -max_displacement {120 60}
-    global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/5_1_congestion_repair.rpt
-    check_placement -verbose
-} else {
-    puts "global_route: no repair on the global routes"
-}
+write_guides $build_dir/5_1_route.guide
+puts "global_route: wrote $build_dir/5_1_route.guide"
 
 # Summarize the overflow by channel
 exec python3 [file join [file dirname [info script]] .. .. scripts top_congestion.py] $build_dir/reports/5_1_congestion.rpt $build_dir/floorplan.tsv >@ stdout
-
-# ASAP7's technology LEF has no antenna rules, so this check can only find nothing
-check_antennas -report_file $build_dir/reports/5_1_antennas.txt
-
-# Report timing on the final global routes
-estimate_parasitics -global_routing
-report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap fanout} > $build_dir/reports/5_1_setup.txt
-report_checks -path_delay min -scenes fast -group_path_count 3 > $build_dir/reports/5_1_hold.txt
-set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "global_route: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps over both corners" $setup_wns $setup_tns $hold_wns]
-
-write_guides $build_dir/5_1_route.guide
-write_db $build_dir/5_1_grt.odb
-puts "global_route: wrote $build_dir/5_1_grt.odb"

@@ -188,7 +188,12 @@ foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
 }
 
 # Spread the cells around the tiles, timing driven
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+# The timing-driven mode sizes cells virtually, and with the routed tile's views it diverged (GPL-0305) after
+# adding 22% of area, so it then runs again without keeping those sizes
+if {[catch {global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1} message]} {
+    puts "place: timing-driven global placement stopped ($message), placing again without its virtual sizes"
+    global_placement -timing_driven -keep_resize_below_overflow 0 -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+}
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }
@@ -257,23 +262,13 @@ proc channel_slots {channel width} {
     return $slots
 }
 
-# Spread the nets over the channels by the tracks that each has left at the spine, three in every thirteen
-# to each shared gap and the rest to the middle channel
-set shares {gap_low gap_low gap_low gap_high gap_high gap_high middle middle middle middle middle middle middle}
+# Cross in the channel nearest the driving tile: the lower gap for row 0, the middle channel for rows 1 and 2,
+# and the upper gap for row 3
 foreach channel {gap_low gap_high middle} {
     dict set free_slots $channel [channel_slots $channel [$split_master getWidth]]
 }
 set index 0
 foreach net $corridor_nets {
-    set channel [lindex $shares [expr {$index % [llength $shares]}]]
-    set slots [dict get $free_slots $channel]
-    if {[llength $slots] == 0} {
-        error "place: no free site left in the spine part of the $channel channel"
-    }
-    lassign [lindex $slots 0] x y orient
-    dict set free_slots $channel [lrange $slots 1 end]
-
-    # Find the driving tile's column, and move the other column's pins to the buffer's output
     set driver ""
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -283,6 +278,22 @@ foreach net $corridor_nets {
     if {$driver eq ""} {
         error "place: corridor net [$net getName] has no driver"
     }
+    set driver_box [[$driver getInst] getBBox]
+    if {[$driver_box yMax] <= round([lindex [dict get $boxes gap_low] 1] * $dbu)} {
+        set channel gap_low
+    } elseif {[$driver_box yMin] >= round([lindex [dict get $boxes gap_high] 3] * $dbu)} {
+        set channel gap_high
+    } else {
+        set channel middle
+    }
+    set slots [dict get $free_slots $channel]
+    if {[llength $slots] == 0} {
+        error "place: no free site left in the spine part of the $channel channel"
+    }
+    lassign [lindex $slots 0] x y orient
+    dict set free_slots $channel [lrange $slots 1 end]
+
+    # Move the far column's pins to the buffer's output
     set driver_west [expr {[[[$driver getInst] getBBox] xMax] <= round($spine_x0 * $dbu)}]
     set far {}
     foreach iterm [$net getITerms] {

@@ -209,8 +209,9 @@ $(TOP_BUILD)/4_2_shift_hold.odb: $(TOP_BUILD)/4_cts.odb $(call top_stamp,$(TOP_F
 top-cts: $(TOP_BUILD)/4_2_shift_hold.odb
 
 # Global routing and repair on its parasitics
-$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_2_shift_hold.odb $(call top_stamp,$(TOP_FLOW)/global_route.tcl) $(TOP_COMMON) $(TOP_CORNERS) $(TOP_ROUTE_SETTINGS)
-	cd $(TOP_BUILD) && $(TOP_OPENROAD) -log logs/5_1_grt.log $(TOP_FLOW)/global_route.tcl
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_2_shift_hold.odb $(call top_stamp,$(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/global_route_timing.tcl $(TOP_ROOT)/scripts/top_route_lef.py) $(TOP_COMMON) $(TOP_CORNERS) $(TOP_ROUTE_SETTINGS)
+	cd $(TOP_BUILD) && $(TOP_OPENROAD) -log logs/5_1_route.log $(TOP_FLOW)/global_route.tcl
+	cd $(TOP_BUILD) && $(TOP_OPENROAD) -log logs/5_1_grt.log $(TOP_FLOW)/global_route_timing.tcl
 
 top-global-route: $(TOP_BUILD)/5_1_grt.odb
 
