@@ -17,6 +17,7 @@ read_lef $route_lef
 set route_master [[ord::get_db] findMaster cfu_tile_route]
 set m6 [[[ord::get_db] getTech] findLayer M6]
 set swapped 0
+set route_obstructions {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "cfu_tile"} {
         continue
@@ -25,7 +26,7 @@ foreach inst [$block getInsts] {
     if {![$inst swapMaster $route_master]} {
         error "global_route: [$inst getName] does not take the routing abstract"
     }
-    odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    lappend route_obstructions [odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     incr swapped
 }
 if {$swapped != 8} {
@@ -45,7 +46,19 @@ pin_access
 # Finish the routes even where congestion stays, so that the overflow can be read and judged
 global_route -congestion_report_file $build_dir/reports/5_1_congestion.rpt -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) -allow_congestion -verbose
 write_guides $build_dir/5_1_route.guide
-puts "global_route: wrote $build_dir/5_1_route.guide"
+
+# Put the tiles back on their own abstract, drop the routing abstract and the M6 obstructions, and keep the routes
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $route_master && ![$inst swapMaster [[ord::get_db] findMaster cfu_tile]]} {
+        error "global_route: [$inst getName] does not return to its own abstract"
+    }
+}
+foreach obstruction $route_obstructions {
+    odb::dbObstruction_destroy $obstruction
+}
+odb::dbLib_destroy [$route_master getLib]
+write_db $build_dir/5_1_route.odb
+puts "global_route: wrote $build_dir/5_1_route.odb and $build_dir/5_1_route.guide"
 
 # Summarize the overflow by channel
 exec python3 [file join [file dirname [info script]] .. .. scripts top_congestion.py] $build_dir/reports/5_1_congestion.rpt $build_dir/floorplan.tsv >@ stdout

@@ -4,8 +4,10 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
 read_corner_libraries
-read_db $build_dir/4_2_shift_hold.odb
-read_guides $build_dir/5_1_route.guide
+read_db $build_dir/5_1_route.odb
+if {![grt::have_routes]} {
+    error "global_route: $build_dir/5_1_route.odb has no global routes"
+}
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

@@ -188,12 +188,9 @@ foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
 }
 
 # Spread the cells around the tiles, timing driven
-# The timing-driven mode sizes cells virtually, and with the routed tile's views it diverged (GPL-0305) after
-# adding 22% of area, so it then runs again without keeping those sizes
-if {[catch {global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1} message]} {
-    puts "place: timing-driven global placement stopped ($message), placing again without its virtual sizes"
-    global_placement -timing_driven -keep_resize_below_overflow 0 -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
-}
+# Stop at 20% overflow: the narrow strips keep it from falling much below 19%, and beyond that the placer
+# diverged, once reverting to its snapshot at 19.4% and once stopping on an invalid step (GPL-0305)
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -overflow 0.2 -pad_left 1 -pad_right 1
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }

@@ -33,7 +33,7 @@ Placement figures have ideal clocks, and later ones propagated clocks.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, tile | 1.0 GHz, setup slack at least 0 | WNS -26.0 ps, TNS -2.04 ns, after placement; -17.3 ps in the landing check of 48bb79b, before the grid and stub changes | Tile back end, fourth pass, 38bccd0 |
-| Core clock, tile, later stages | 1.0 GHz | fourth pass: WNS -48.9 ps after the clock tree, -209.0 ps (TNS -30.7 ns) on global routes, nearly all on port paths, -252.8 ps (TNS -44.2 ns) on the extracted parasitics of a route with 614 violations; third pass: -167.4 ps on a route with 2,545 | Tile back end, fourth pass, ecf81ad; Tile back end, third pass, 591e5d5 |
+| Core clock, tile, later stages | 1.0 GHz | fourth pass: WNS -48.9 ps after the clock tree, -209.0 ps (TNS -30.7 ns) on global routes, -252.8 ps at SS (776 of 9,926 endpoints) and -43.2 ps at TT in its sign-off run, nearly all on port paths; fifth pass on the new outline: -57.9 ps after the clock tree and -191.1 ps (TNS -33.7 ns) on global routes | Tile sign-off, fourth pass, 2f6c9f6; Tile back end, fifth pass, c25b7a0 |
 | Core clock, top | 1.0 GHz, setup slack at least 0 | WNS +0.7 ps, TNS 0, after placement, every timing class met; -57.8 ps on `fold_enable` into tile 7 in the landing check of 0f41fdf, before a fold-enable register stood in each gap | landing check of 48bb79b; Top placement with a fold-enable register in each gap |
 | Core clock, top, later stages | 1.0 GHz | WNS -110.6 ps after the clock tree, with the tile clock pins 103 ps after their target, and -199.7 ps (TNS -32.5 ns) on global routes that overflow by 538,377 | Top global route with M7 restored over the tiles, 38bccd0 |
 | Hold | at least 0 at SS and FF | tile +3.9 ps at FF on the extracted parasitics of the fourth pass; top -7.8 ps at SS at placement with ideal clocks, -191.4 ps over both corners on overflowing global routes | Tile back end, fourth and third pass; landing check of 48bb79b; Top global route with M7 restored over the tiles |
@@ -44,10 +44,10 @@ Placement figures have ideal clocks, and later ones propagated clocks.
 | `rob_*` input delay | 550 ps | met, within the input ports above | same run |
 | `csr_*` delays | 2.0 ns on `cfg_clk` | met, within the ports above | same run |
 | SLVT share | at most 35% of cells | tile 10.8% after placement and 11.1% on global routes, top 6.9% after placement | Tile back end, fourth pass; landing check of 48bb79b |
-| Tile utilization | 52% | 52.0% at the floorplan | Tile back end, fourth pass, 38bccd0 |
-| Top channels | at most 12 um | spine 11.976 um, gaps 10.044 um | landing check of 48bb79b |
-| Outline | about 1.6 times as wide as tall | 408.186 x 255.420 um, 1.60 | same run |
-| Static IR drop | at most 3% at 1.25 times peak power (0.6% in the tile and 1.8% in the top grid at peak power) | tile 7.12% on VDD and 8.25% on VSS in the sign-off run of the third pass; about 0.53% and 0.54% estimated by a scratch run on the fourth pass's global routes with the new grid; top not measured | Tile back end, third and fourth pass |
+| Tile utilization | 52% | 52.0% at the floorplan of the new outline | Tile back end, fifth pass, c25b7a0 |
+| Top channels | at most 12 um | spine 11.976 um, shared gaps 11.808 um, middle channel 11.832 um | Top global route on the three-channel plan, run A |
+| Outline | about 1.6 times as wide as tall | 422.010 x 264.060 um, 1.60 | same run |
+| Static IR drop | at most 3% at 1.25 times peak power (0.6% in the tile and 1.8% in the top grid at peak power) | tile 0.518% on VDD and 0.496% on VSS at peak power (31.1 mW), fed at the M7 strap landings of the worst instance; top not measured | Tile sign-off, fourth pass, 2f6c9f6 |
 | Cells | about 26,000 a tile and 16,000 at the top, about 225,000 in all (ceilings 52,000 and 32,000) | tile 46,934 placed and 48,556 on global routes; top 23,105 placed; 399,353 placed in all in the landing check of 48bb79b | Tile back end, fourth pass; landing check of 48bb79b |
 | Coverage | 90% of lines and branches | 100% and 100% at the top and in the tile | landing check of 48bb79b |
 | Mutants | 85% of 30, 70% of 20 in control logic | top 29 of 30 and 17 of 20, tile 28 of 30 and 17 of 20 | Mutants, fourth run, f8780d6 |
