@@ -320,6 +320,76 @@ The tile and top back-end runs used the RTL of bbec206 and the placed tile views
      - 0
      - 614
      - not recorded
+   * - Tile sign-off, fourth pass
+     - 2f6c9f6
+     - tile
+     - sign-off run (SIGNOFF OPEN on the record run)
+     - -252.8
+     - -40.9
+     - +3.9 at FF
+     - 0
+     - 10 sampled markers, 77 LVS shorts, 602 router markers
+     - 6,023.5
+   * - Tile back end, fifth pass, placement
+     - c25b7a0
+     - tile
+     - placement on the new outline
+     - -19.4
+     - not recorded
+     - not recorded
+     - not routed
+     - not routed
+     - 5,205.0 before placement (47,036 cells)
+   * - Tile back end, fifth pass, clock tree
+     - c25b7a0
+     - tile
+     - clock tree and hold
+     - -57.9
+     - -13.2
+     - +8.8 at FF
+     - not routed
+     - not routed
+     - not recorded (48,320 cells)
+   * - Tile back end, fifth pass, global route
+     - c25b7a0
+     - tile
+     - global route
+     - -191.1
+     - -33.7
+     - +5.5 at FF
+     - 0
+     - not routed
+     - not recorded (48,513 cells)
+   * - Top three-channel plan, run A
+     - c25b7a0 (earlier place.tcl)
+     - top
+     - global route, tile abstract
+     - -138.1
+     - -9.5
+     - -168.4 over both corners
+     - 342,511
+     - not routed
+     - not recorded (25,281 cells after the tree)
+   * - Top three-channel plan, run Q, tile abstract
+     - c25b7a0 (split added to run A's placement)
+     - top
+     - global route
+     - -368.5
+     - -42.7
+     - -108.4 over both corners
+     - 359,202
+     - not routed
+     - not recorded (25,842 cells after the tree)
+   * - Top three-channel plan, run Q, routing abstract
+     - 17a673c
+     - top
+     - global route
+     - -300.1
+     - -39.6
+     - -91.1 over both corners
+     - 204,804
+     - not routed
+     - not recorded
 
 Records of the runs that decided something:
 
@@ -345,3 +415,6 @@ Records of the runs that decided something:
 - Top global route with M7 restored over the tiles
 - Tile back end, fourth pass
 - Mutants, fourth run
+- Tile sign-off, fourth pass
+- Tile back end, fifth pass
+- Top global route on the three-channel plan

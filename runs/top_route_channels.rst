@@ -162,6 +162,12 @@ Timing after the tree was -191.6 ps in run A (the unbuffered lane from tile 1 to
 -304.0 ps in run Q on placement parasitics, where the split halves are estimated with the
 platform's average wire; hold was -50.6 and -50.2 ps after hold repair stopped at its buffer
 limit (RSZ-0060).
+On run Q's routes with the routing abstract, setup is -300.1 ps (TNS -39.6 ns) and hold
+-91.1 ps over both corners, worst on the lane from tile 7 to tile 6 through its split buffer.
+The estimate found no route to 79 pins in the saved routes (EST-0026), so those nets are
+timed without their wire.
+A first timing session that read the guide file instead gave no parasitics at all (GRT-0008),
+and its -50.2 ps is not a figure.
 
 What was not run
 ----------------
