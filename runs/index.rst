@@ -390,6 +390,16 @@ The tile and top back-end runs used the RTL of bbec206 and the placed tile views
      - 204,804
      - not routed
      - not recorded
+   * - Top three-channel plan, run B
+     - f8562c7
+     - top
+     - global route, routing abstract
+     - -254.4
+     - -48.5
+     - -128.2 over both corners
+     - 167,802
+     - not routed
+     - 3,469.2 placed (23,204 cells)
 
 Records of the runs that decided something:
 

@@ -67,14 +67,26 @@ So each corridor net is now split by a BUFx6f in the spine part of a crossing ch
 which drives the far column's four pins.
 Run Q split the nets of run A's placement in that way, to judge the routes before the placement
 with the split had run.
-It crossed three of every thirteen nets in each shared gap and the rest in the middle channel;
-the committed flow crosses each net in the channel nearest its driver instead, 128 in each gap
-and 256 in the middle channel.
+It crossed three of every thirteen nets in each shared gap and the rest in the middle channel.
+Run B is the committed flow (f8562c7), which crosses each net in the channel nearest its driver,
+128 in each gap and 256 in the middle channel, placed again from the floorplan with the routed
+tile's views.
 
-The tile clock pins came out 290.6 ps late against their target in the last run of the two-gap
-plan, with the tile's third-pass views.
+Run B's global placement diverged twice on the way there (GPL-0305, an invalid step, once from
+20.7% overflow), and run A's had reverted to its snapshot at 19.4%, each time just after the
+placer's last timing reweight at 21%.
+The placement now stops at 25% overflow and leaves the rest to the legalizer.
+Run B placed 23,204 cells (3,469.2 um2, 7.2% SLVT) at -84.5 ps (TNS -2.1 ns) and hold -7.7 ps
+at SS with ideal clocks, with 1,139 slew violations left, most of them on the split corridor
+nets, which no repair may touch.
+
+The tile clock pins came out 290.6 ps against a target of 187.5 ps in the last run of the
+two-gap plan, with the tile's third-pass views.
 With the routed tile's views (insertion 193.8 ps) the branch up the spine reaches the pins at
-218.9 ps, and one root buffer on the top's register tree meets the target of 217.9 ps.
+218.9 ps in run A, where one root buffer on the top's register tree met the target of 217.9 ps,
+and at 226.3 ps in run B against 227.6 ps with six BUFx12f root buffers (the BUFx2 of run A
+left a 163 ps slew at the root).
+The top's registers then spread over 155.2 ps at SS in run B.
 
 Router model over the tiles
 ---------------------------
@@ -119,49 +131,100 @@ Results
      - Run A, tile abstract
      - Run Q, tile abstract
      - Run Q, routing abstract
+     - Run B, routing abstract
    * - M2
      - 30,665
      - log not kept
      - 23,409
+     - 18,799
    * - M3
      - 7,171
      - log not kept
      - 8,818
+     - 6,640
    * - M4
      - 35,168
      - 33,286
      - 25,956
+     - 22,384
    * - M5
      - 7,517
      - 34,201
      - 33,578
+     - 26,460
    * - M6
      - 137,644
      - 83,834
      - 93,969
+     - 75,569
    * - M7
      - 124,346
      - 160,727
      - 19,074
+     - 17,950
    * - All
      - 342,511
      - 359,202
      - 204,804
+     - 167,802
+   * - Setup, over both corners
+     - -138.1 ps
+     - -368.5 ps
+     - -300.1 ps
+     - -254.4 ps (TNS -48.5 ns)
+   * - Hold, over both corners
+     - -168.4 ps
+     - -108.4 ps
+     - -91.1 ps
+     - -128.2 ps
 
 The two-gap plan overflowed by 538,377 (run record Top global route with M7 restored over the
 tiles).
-With the routing abstract the corridors' vertical overflow in the sample fell by a quarter, and
-most of what remains is horizontal: the south strip (6,473 in the sample) and wires over the
-tiles and corridors beside it.
+The sample of run B's report by region (``scripts/top_congestion.py``, first 20,000 gcells):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Horizontal
+     - Vertical
+   * - West corridor
+     - 10,207
+     - 7,674
+   * - East corridor
+     - 9,504
+     - 6,444
+   * - Over the rest of the tiles
+     - 7,121
+     - 262
+   * - South strip
+     - 7,079
+     - 28
+   * - Spine
+     - 281
+     - 2,722
+   * - Gaps, both
+     - 393
+     - 233
+   * - Middle channel
+     - 0
+     - 0
+
+Most of what remains is horizontal: the south strip and wires over the tiles and corridors
+beside it, which no layer can carry.
 The nets in those gcells are mostly repeater nets of the retirement-side table, the register
 port and the restore data in the south strip (``u_retire_table``, ``csr_rdata``,
 ``rob_retire_value``), which the router lifts out of the 12 um strip over the tiles, where no
 horizontal layer is free.
 
-Timing after the tree was -191.6 ps in run A (the unbuffered lane from tile 1 to tile 6) and
--304.0 ps in run Q on placement parasitics, where the split halves are estimated with the
-platform's average wire; hold was -50.6 and -50.2 ps after hold repair stopped at its buffer
-limit (RSZ-0060).
+In run B the worst setup paths on the routes are scan inputs into tiles 4 to 7 (-187.2 ps),
+whose wires from the south edge are timed in the functional mode too, and the shift-mode hold
+after the scan hold repair is -57.0 ps (+10.1 ps in run A).
+
+Timing after the tree was -191.6 ps in run A (the unbuffered lane from tile 1 to tile 6),
+-304.0 ps in run Q and -153.2 ps in run B on placement parasitics, where the split halves are
+estimated with the platform's average wire; hold was -50.6, -50.2 and -82.5 ps after hold
+repair stopped at its buffer limit (RSZ-0060).
 On run Q's routes with the routing abstract, setup is -300.1 ps (TNS -39.6 ns) and hold
 -91.1 ps over both corners, worst on the lane from tile 7 to tile 6 through its split buffer.
 The estimate found no route to 79 pins in the saved routes (EST-0026), so those nets are
@@ -172,5 +235,7 @@ and its -50.2 ps is not a figure.
 What was not run
 ----------------
 
-No detailed route.
-The global route used three congestion iterations and no repair.
+No detailed route, since the routes still overflow.
+The global route used three congestion iterations and no repair, and run B's timing found no
+route to 82 pins in the saved routes, as run Q's did for 79.
+The south strip's congestion was not studied beyond the names of its nets.

@@ -9,19 +9,21 @@ groups, and passes the whole group to dispatch with no stall.
 It is built in ASAP7 at 1.0 GHz as eight identical hardened slot tiles (`cfu_tile`) under a
 top level (`kanyemba_cfu`) fed from a fixed bump array.
 
-![Placed top level](doc/images/kanyemba_cfu_place.png)
+![Placed top level on the three-channel plan, spine repeaters in green and channel repeaters in yellow (run B of Top global route on the three-channel plan)](doc/images/kanyemba_cfu_place.png)
 
 The design is **not signed off**.
-Both levels are placed within 50 ps of the period at SS on the frozen RTL (tile -26.0 ps in the
-fourth back-end pass, top +0.7 ps in the landing check of 48bb79b).
-The tile has been taken through every stage to GDS twice; its fourth pass has new corridor
-stubs, a grid sized for its 0.6% drop share and a buffered scan input (records Tile back end,
-third and fourth pass).
-Its timing misses are port paths: on global routes setup is -209.0 ps, from the group's source
-register fields into the lookup, while register-to-register paths are within 27 ps.
-The top's global route overflows by 538,377, most of it over the corridors, where the router
-keeps about half the M7 tracks over a tile (run Top global route with M7 restored over the
-tiles).
+The tile's fourth pass has been through every stage to GDS and a sign-off run, in which its
+drop (0.518% on VDD against its 0.6% share), clocks, equivalence, crossings, bench, coverage
+and mutants pass (record Tile sign-off, fourth pass).
+It misses on setup (-252.8 ps at SS, nearly all port paths from the group fields into the
+lookup), on the detailed route's own violations (DRC, LVS shorts and router rules) and on the
+slew of 29 scan-enable pins.
+The top's channels could not carry the corridor crossings, so the plan now has a middle channel
+and 12 um gaps, with the outline derived again for it (422.010 x 264.060 um, tile 196.992 x
+53.460 um).
+The top's global route on it, against a tile abstract that keeps the router from halving M7
+over the tiles, still overflows by 167,802, mostly in the south strip and in wires lifted out of
+it over the tiles (record Top global route on the three-channel plan, run B).
 The RTL is frozen (see RTL freeze below).
 
 ## Targets and results
@@ -35,20 +37,20 @@ Placement figures have ideal clocks, and later ones propagated clocks.
 | Core clock, tile | 1.0 GHz, setup slack at least 0 | WNS -26.0 ps, TNS -2.04 ns, after placement; -17.3 ps in the landing check of 48bb79b, before the grid and stub changes | Tile back end, fourth pass, 38bccd0 |
 | Core clock, tile, later stages | 1.0 GHz | fourth pass: WNS -48.9 ps after the clock tree, -209.0 ps (TNS -30.7 ns) on global routes, -252.8 ps at SS (776 of 9,926 endpoints) and -43.2 ps at TT in its sign-off run, nearly all on port paths; fifth pass on the new outline: -57.9 ps after the clock tree and -191.1 ps (TNS -33.7 ns) on global routes | Tile sign-off, fourth pass, 2f6c9f6; Tile back end, fifth pass, c25b7a0 |
 | Core clock, top | 1.0 GHz, setup slack at least 0 | WNS +0.7 ps, TNS 0, after placement, every timing class met; -57.8 ps on `fold_enable` into tile 7 in the landing check of 0f41fdf, before a fold-enable register stood in each gap | landing check of 48bb79b; Top placement with a fold-enable register in each gap |
-| Core clock, top, later stages | 1.0 GHz | WNS -110.6 ps after the clock tree, with the tile clock pins 103 ps after their target, and -199.7 ps (TNS -32.5 ns) on global routes that overflow by 538,377 | Top global route with M7 restored over the tiles, 38bccd0 |
-| Hold | at least 0 at SS and FF | tile +3.9 ps at FF on the extracted parasitics of the fourth pass; top -7.8 ps at SS at placement with ideal clocks, -191.4 ps over both corners on overflowing global routes | Tile back end, fourth and third pass; landing check of 48bb79b; Top global route with M7 restored over the tiles |
+| Core clock, top, later stages | 1.0 GHz | three-channel plan: WNS -84.5 ps after placement, -153.2 ps after the clock tree, -254.4 ps (TNS -48.5 ns) on global routes that overflow by 167,802 | Top global route on the three-channel plan, run B, f8562c7 |
+| Hold | at least 0 at SS and FF | tile +3.9 ps at FF in the sign-off run of the fourth pass; top -128.2 ps over both corners on the overflowing global routes of run B, and -57.0 ps in shift mode | Tile sign-off, fourth pass; Top global route on the three-channel plan, run B |
 | Latency, west input register to east output register | at most 8 cycles | 7 cycles | bench run `test=workload`, landing check of 48bb79b |
 | Throughput | one group a cycle | 1.000 group a cycle | same run |
 | `map_*` input delay | 400 ps | met, +95.3 ps worst over all input ports, after placement | landing check of 48bb79b |
 | `dsp_*` output delay | 450 ps | met, +81.1 ps worst over all output ports, after placement | same run |
 | `rob_*` input delay | 550 ps | met, within the input ports above | same run |
 | `csr_*` delays | 2.0 ns on `cfg_clk` | met, within the ports above | same run |
-| SLVT share | at most 35% of cells | tile 10.8% after placement and 11.1% on global routes, top 6.9% after placement | Tile back end, fourth pass; landing check of 48bb79b |
+| SLVT share | at most 35% of cells | tile 10.0% on the global routes of the fifth pass, top 7.2% after placement | Tile back end, fifth pass; Top global route on the three-channel plan, run B |
 | Tile utilization | 52% | 52.0% at the floorplan of the new outline | Tile back end, fifth pass, c25b7a0 |
 | Top channels | at most 12 um | spine 11.976 um, shared gaps 11.808 um, middle channel 11.832 um | Top global route on the three-channel plan, run A |
 | Outline | about 1.6 times as wide as tall | 422.010 x 264.060 um, 1.60 | same run |
 | Static IR drop | at most 3% at 1.25 times peak power (0.6% in the tile and 1.8% in the top grid at peak power) | tile 0.518% on VDD and 0.496% on VSS at peak power (31.1 mW), fed at the M7 strap landings of the worst instance; top not measured | Tile sign-off, fourth pass, 2f6c9f6 |
-| Cells | about 26,000 a tile and 16,000 at the top, about 225,000 in all (ceilings 52,000 and 32,000) | tile 46,934 placed and 48,556 on global routes; top 23,105 placed; 399,353 placed in all in the landing check of 48bb79b | Tile back end, fourth pass; landing check of 48bb79b |
+| Cells | about 26,000 a tile and 16,000 at the top, about 225,000 in all (ceilings 52,000 and 32,000) | tile 47,036 placed and 48,513 on global routes in the fifth pass; top 23,204 placed; 399,492 placed in all | Tile back end, fifth pass; Top global route on the three-channel plan, run B |
 | Coverage | 90% of lines and branches | 100% and 100% at the top and in the tile | landing check of 48bb79b |
 | Mutants | 85% of 30, 70% of 20 in control logic | top 29 of 30 and 17 of 20, tile 28 of 30 and 17 of 20 | Mutants, fourth run, f8780d6 |
 
@@ -88,24 +90,35 @@ at -43 ps, while register-to-register paths are within 27 ps.
 
 The top's global route first lost every M7 track over the tiles, because the router copies a
 block's top obstruction onto the end layer of its range; with M8 closing the range at no
-capacity, M7 over the tiles is back, and the committed plan overflows by 538,377 instead of
-667,169 (run Top global route with M7 restored over the tiles).
-Most of what remains is over the corridors, where the router keeps about half the M7 tracks
-over a block, fewer than the 512 trunks need, so the trunks are to be routed as fixed wires on
-their tracks before the global route.
-The top's clock tree brings the tile clock pins 103 ps after their target.
+capacity, M7 over the tiles came back (run Top global route with M7 restored over the tiles).
+The track count then showed that the two gaps could never carry the corridor crossings, so the
+top now has a 12 um middle channel between rows 1 and 2, 12 um gaps and no channel rows over the
+corridors, and every cut fits its tracks (run Top global route on the three-channel plan).
+Each corridor net is split by a locked buffer in the spine part of the channel nearest its
+driver, because unbuffered its slew reached 1.1 ns.
+The router still halves M7 over a block that obstructs M6, so the top routes globally against
+a tile abstract without the M6 obstruction and blocks M6 over each tile itself, which took M7's
+resources from 1,458,420 to 2,440,263 and the overflow on one placement from 359,202 to
+204,804, and the committed flow's run overflows by 167,802.
+What overflows now is mostly the south strip, whose retirement-side table and register port
+wires the router lifts out over the tiles.
+With the routed tile's views the tile clock pins meet their target once the top's register
+tree gets one root buffer.
 
 The bench now has a full-group window sweep (`test=lanes`), and the tile's mutant check runs
 every test of the bench, which took its score from 12 to 28 of 30 (run Mutants, fourth run).
 
-The tile's fourth detailed route ended after seven passes with 614 violations, none on M6,
-against 2,545 in the third pass (about 4 hours at 12 threads), and on its extracted parasitics
-setup is -252.8 ps at SS, on the same group input path, and hold +3.9 ps at FF.
+The tile's fourth pass, routed with 614 violations left, went through a sign-off run: drop and
+clocks now pass, and it stays open on setup, its route's violations and 29 scan-enable slews
+(run Tile sign-off, fourth pass).
+Its fifth pass on the new outline reached the global route with no overflow and the same port
+paths at -191.1 ps (run Tile back end, fifth pass).
 
-Not done yet: a clean detailed route of either level, a sign-off run of the tile's fourth
-route and new grid, any detailed route of the top,
-the top's GDS, extraction and views, the power figure, the drop of each instance, flat timing
-on final netlists, and a whole sign-off run at both levels (`make signoff`).
+Not done yet: a detailed route of the tile's fifth pass and of the top, the top's global route
+without overflow (the south strip), the tile's port timing (its input stage has 620 ps for a
+lookup that took 786 ps from pin to register in the fourth pass's final timing, and the spare latency cycle of the plan is not
+used), the top's GDS, extraction and views, the drop of each instance, flat timing on final
+netlists, and a whole sign-off run at both levels (`make signoff`).
 
 ## RTL freeze
 
