@@ -238,4 +238,11 @@ What was not run
 No detailed route, since the routes still overflow.
 The global route used three congestion iterations and no repair, and run B's timing found no
 route to 82 pins in the saved routes, as run Q's did for 79.
-The south strip's congestion was not studied beyond the names of its nets.
+The south strip's congestion was counted once on run B's database after the tree: the strip
+holds 14,869 cells (taps included, 1,906.7 um2 of its 5,064 um2), and 936 nets with every pin
+inside it cross its middle (x = 211 um), 391 and 466 at a quarter and three quarters, against
+about 744 horizontal M2, M4 and M6 tracks in 12 um before derating.
+The strip's own logic therefore cannot route along it, whatever the router does, and the
+retirement-side table needs another arrangement or more room; the middle channel's rows outside
+the corridors hold no logic yet.
+No change for it was tried.

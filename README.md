@@ -100,8 +100,8 @@ The router still halves M7 over a block that obstructs M6, so the top routes glo
 a tile abstract without the M6 obstruction and blocks M6 over each tile itself, which took M7's
 resources from 1,458,420 to 2,440,263 and the overflow on one placement from 359,202 to
 204,804, and the committed flow's run overflows by 167,802.
-What overflows now is mostly the south strip, whose retirement-side table and register port
-wires the router lifts out over the tiles.
+What overflows now is mostly the south strip, where 936 nets of the strip's own logic cross its
+middle against about 744 horizontal tracks, so the router lifts them out over the tiles.
 With the routed tile's views the tile clock pins meet their target once the top's register
 tree gets one root buffer.
 
