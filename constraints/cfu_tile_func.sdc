@@ -24,29 +24,16 @@ set_timing_derate -late -net_delay 1.05
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Group from the west input register
-set group_inputs [get_ports {grp_* slot_imm* slot_branch slot_trap}]
-set_input_delay {*}$outside -max 350 $group_inputs
-set_input_delay {*}$outside -min 0 $group_inputs
+# Group, recovery copy, flush, fold enables and reset from the top's registers, each captured by
+# the tile's input register next to its pin
+set registered_inputs [get_ports {grp_* slot_imm* slot_branch slot_trap restore_* flush fold_enable* rst_n}]
+set_input_delay {*}$outside -max 700 $registered_inputs
+set_input_delay {*}$outside -min 0 $registered_inputs
 
 # Level networks from the other tiles
 set network_inputs [get_ports {n0_in* n1_in* n2_in* n3_in*}]
 set_input_delay {*}$outside -max 350 $network_inputs
 set_input_delay {*}$outside -min 0 $network_inputs
-
-# Recovery copy from the south strip
-set restore_inputs [get_ports {restore_*}]
-set_input_delay {*}$outside -max 450 $restore_inputs
-set_input_delay {*}$outside -min 0 $restore_inputs
-
-# Flush and fold enables from the south strip registers
-set control_inputs [get_ports {flush fold_enable*}]
-set_input_delay {*}$outside -max 300 $control_inputs
-set_input_delay {*}$outside -min 0 $control_inputs
-
-# Reset from the tile's distribution register
-set_input_delay {*}$outside -max 250 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Slot number from tie cells, with room for the tie cell and its wire
 set_input_delay {*}$outside -max 100 [get_ports slot_id*]

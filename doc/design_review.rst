@@ -129,3 +129,8 @@ The changes have not been through a separate review.
      - serious
      - Each corridor net is split by a buffer in the spine part of its crossing channel, which drives the far column's four pins.
      - the placement of the run Top global route on the three-channel plan
+   * - P3
+     - The lookup took 786 ps from the tile's group pins to R1 in the fourth back-end pass, against the 620 ps that a group wired from R0 leaves it, and the tile missed setup by 252.8 ps at SS on those paths.
+     - serious
+     - The plan's spare cycle is used: every tile registers its inputs from the top next to its pins (RI), the east output register delays ``flush`` and the reset to match, and the latency is 8 cycles, at the limit. The outline is kept.
+     - bench run ``test=workload`` (``FIGURE latency_cycles 8``) and the whole bench against the reference model, and the tile's placed and routed timing

@@ -13,7 +13,7 @@ Cycles and edges
 Cycle *n* is the ``clk`` period between rising edges *n* and *n + 1*.
 A group is presented in cycle *n* when it is on ``map_*`` in that cycle, and it is
 sampled by the west input register at edge *n + 1*.
-A group presented in cycle *n* is on ``dsp_*`` in cycle *n + 8*.
+A group presented in cycle *n* is on ``dsp_*`` in cycle *n + 9*.
 The block never stalls, so every cycle presents one group, and a cycle in which no
 ``map_valid`` bit is set presents an empty group.
 Distances between groups are counted in cycles, empty groups included.
@@ -357,7 +357,7 @@ Let the pulse be in cycle *T*.
    * - Groups presented in cycle
      - Outcome
    * - *T - 7* and earlier
-     - Leave on ``dsp_*`` as usual (the one presented in *T - 7* leaves in cycle *T + 1*)
+     - Leave on ``dsp_*`` as usual (the one presented in *T - 7* leaves in cycle *T + 2*)
    * - *T - 6* to *T*
      - Squashed: never valid on ``dsp_*``, and never a source for any later group
    * - *T + 1* to *T + 6*
@@ -397,7 +397,7 @@ late, in which case every edge below moves one later.
    * - Event
      - Outcome
    * - ``rst_n`` falls in cycle *n*
-     - Registers are cleared at edge *n + 4*. Groups presented in cycle *n - 5* and earlier leave on ``dsp_*`` as usual; later groups never leave valid. ``dsp_valid``, ``dsp_folded`` and ``dsp_materialize`` are zero from cycle *n + 4*
+     - The tiles' registers and the east output register are cleared at edge *n + 5*, the other registers at edge *n + 4*. Groups presented in cycle *n - 5* and earlier leave on ``dsp_*`` as usual; later groups never leave valid. ``dsp_valid``, ``dsp_folded`` and ``dsp_materialize`` are zero from cycle *n + 5*
    * - while in reset
      - No ``map_*`` group and no ``rob_*`` write or pulse is taken, and no register access is performed
    * - ``rst_n`` rises in cycle *n*
@@ -436,9 +436,10 @@ Both resets must be asserted together at power-up.
 With ``test_mode`` high the synchronizers are bypassed, so that a tester controls the
 resets from the pins.
 ``rst_n`` then reaches the distribution registers directly.
-When it falls in cycle *n* the registers are cleared at edge *n + 2*, and when it rises in
-cycle *n* the first group and the first ``rob_*`` inputs taken are those presented in cycle
-*n + 1*.
+When it falls in cycle *n*, the tiles' registers and the east output register are cleared
+at edge *n + 3* and the others at edge *n + 2*, so ``dsp_*`` is zero from cycle *n + 3*.
+When it rises in cycle *n*, the first group and the first ``rob_*`` inputs taken are those
+presented in cycle *n + 1*.
 ``cfg_rst_n`` likewise acts at the first ``cfg_clk`` edge after it changes on the
 register-port side, and at the first ``clk`` edge on the core side of the handshake.
 In test mode the tester drives the resets in step with the clocks, so these edges have no

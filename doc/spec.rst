@@ -96,7 +96,7 @@ Tables
 ~~~~~~
 
 Each tile holds its own known-value table of 32 entries.
-Every group writes every tile's table seven cycles after it is presented, so the table
+Every group writes every tile's table eight cycles after it is presented, so the table
 read by the group presented in cycle *g* holds the writes of every group presented in
 cycle *g - 7* or earlier.
 Each writer writes its register with its result, known if it folded and unknown if not.
@@ -120,10 +120,16 @@ Only valid slots count as *j* or *k*.
 Pipeline
 --------
 
-Group *G*, presented in cycle *g*, is held by register stage R*k* during cycle
-*g + 1 + k*.
-The latency from the west input register (R0) to the east output register (R7) is seven
-cycles, one under the limit of eight.
+Group *G*, presented in cycle *g*, is held by R0 during cycle *g + 1*, by the tile input
+register RI during cycle *g + 2*, and by register stage R*k*, *k* from 1 to 7, during cycle
+*g + 2 + k*.
+The latency from the west input register (R0) to the east output register (R7) is eight
+cycles, the limit.
+The eighth cycle was first held in reserve for the lookup.
+The lookup took 786 ps from the tile's pin to R1 in the fourth back-end pass, against the
+620 ps that a group wired from R0 left it (run record Tile sign-off, fourth pass), so every
+tile now registers its inputs from the top next to its pins, and the lookup has the whole
+cycle.
 
 .. list-table:: Register stages
    :header-rows: 1
@@ -134,6 +140,10 @@ cycles, one under the limit of eight.
    * - R0
      - top, west strip
      - group sampled from ``map_*``
+   * - RI
+     - tile
+     - every input from the top registered beside its pin: the group, ``FOLD_ENABLE``,
+       ``flush``, the recovery copy and the reset
    * - R1
      - tile
      - lookup: youngest-writer search, levels, candidates, table read, operands captured
@@ -258,17 +268,20 @@ Recovery inside the block
 
 The top registers ``rob_recover`` once, and drives ``flush`` from that register in cycle
 *T + 1*.
-At edge *T + 2* every tile clears the valid bits of R1 to R6 and its history, and the
-west input register's group (presented in *T*) does not enter R1.
-Table sources are excluded for the lookups in cycles *T + 2* to *T + 7*.
+Each tile registers it in RI, and at edge *T + 3* clears the valid bits of R1 to R6 and its
+history, while RI's group (presented in *T*) does not enter R1.
+The east strip delays ``flush`` by one register as well, so that it squashes the group
+leaving R6 in cycle *T + 2*.
+Table sources are excluded for the lookups in cycles *T + 3* to *T + 8*.
 
 The retirement-side table takes the retirement writes presented in cycle *c* at edge
 *c + 2*.
 In cycles *T + 2 + r*, *r* from 0 to 3, the top reads row *r* of the retirement-side
 table and drives ``restore_*`` to every tile, entry 8r + s to tile *s*.
-Each tile loads the entry into R5, as its N3 lane, at edge *T + 3 + r*, captures it with
-the other lanes, and writes row *r* of its table at edge *T + 5 + r*.
-The last row is in the table for the lookup in cycle *T + 8*, of the group presented in
+Each tile registers the entry in RI, loads it into R5, as its N3 lane, at edge
+*T + 4 + r*, captures it with the other lanes, and writes row *r* of its table at edge
+*T + 6 + r*.
+The last row is in the table for the lookup in cycle *T + 9*, of the group presented in
 *T + 7*.
 
 Resets inside the block
@@ -328,7 +341,7 @@ hold also at the fast corner (FF).
    * - ``clk`` period
      - 1.0 ns, setup uncertainty 30 ps, hold uncertainty 8 ps
    * - Latency, west input register to east output register
-     - at most 8 cycles (7 by design)
+     - at most 8 cycles (8 by design)
    * - ``map_*`` input delay
      - 400 ps
    * - ``dsp_*`` output delay
@@ -372,26 +385,18 @@ of about 60 ps and a setup of about 20 ps at SS.
      - Launched or captured by
      - Delay at the tile pin
      - Left inside the tile
-   * - ``grp_*``, ``slot_imm``, ``slot_branch``, ``slot_trap``
-     - R0 in the west strip
-     - 350 ps input
-     - 620 ps
+   * - ``grp_*``, ``slot_imm``, ``slot_branch``, ``slot_trap``, ``restore_*``, ``flush``, ``fold_enable``, ``rst_n``
+     - R0 in the west strip, the south-strip registers and the tile's reset distribution register, into RI
+     - 700 ps input
+     - 270 ps
    * - ``n0_in`` to ``n3_in``
      - R2 to R5 of another tile
      - 350 ps input
      - 620 ps
-   * - ``restore_*``
-     - retirement-side table read in the south strip
-     - 450 ps input
-     - 520 ps
-   * - ``flush``, ``fold_enable``, ``scan_enable``, ``scan_in``
-     - south-strip registers and scan ports
+   * - ``scan_enable``, ``scan_in``
+     - scan ports
      - 300 ps input
      - 670 ps
-   * - ``rst_n``
-     - the tile's reset distribution register
-     - 250 ps input
-     - 720 ps
    * - ``slot_id``
      - tie cells
      - 100 ps input
@@ -401,17 +406,19 @@ of about 60 ps and a setup of about 20 ps at SS.
      - 850 ps output
      - 120 ps
 
-The budget was set for a group that reaches all eight tiles from R0 in the west strip, up to
-about 330 um away.
-R0's clock-to-output (60 ps), about 150 ps of repeated wire, 40 ps for the branches and
-100 ps for the detour through the gaps come to 350 ps.
+A group reaches all eight tiles from R0 in the west strip, up to about 330 um away, and
+lands in RI beside the tile's pins.
+RI needs 270 ps at most for an input buffer, hold buffers and its setup, so the top gets
+640 ps after R0's clock-to-output (60 ps) for about 150 ps of repeated wire, 40 ps for the
+branches and the detour through the gaps, with room to spare.
+The recovery copy, ``flush``, the fold enables and the reset have the same budget.
 A tile drives its lane of N0 to N3 straight from R2 to R5 with 120 ps to its pin, and the
 top has 230 ps for a trunk of up to about 250 um with nine pins, so the capturing tile gets
-the same 350 ps input delay as for the group.
+a 350 ps input delay.
 R6 drives ``out_*`` with 120 ps to the pin, which leaves the top 820 ps for the shared gaps
 and the materialize logic.
-The copy reads row *r* through a four-way select (about 150 ps) and up to 200 um of wire
-(about 100 ps) after its counter's clock-to-output, about 310 ps in all.
+The copy reads row *r* through a four-way select (about 150 ps) and up to 330 um of wire
+(about 150 ps) after its counter's clock-to-output, about 360 ps in all.
 In the shift mode every clock runs at 10 ns, ``scan_in`` and ``scan_out`` get 4.5 ns and the
 other ports 4.0 ns.
 

@@ -92,6 +92,7 @@ module cfu_model #(
     // Core state
     group_t history [7];
     group_t out_group;
+    group_t east_group;
     entry_t tile_table [32];
     entry_t retire_table [32];
     logic [7:0]   retire_valid_q;
@@ -143,6 +144,10 @@ module cfu_model #(
             route_count[r][1] = 0;
         end
         clear_core();
+        /* verilator unroll_disable */
+        for (int s = 0; s < 8; s++) begin
+            east_group[s] = empty_slot();
+        end
     end
 
     function automatic slot_t empty_slot();
@@ -478,16 +483,19 @@ module cfu_model #(
         end
 
         if (in_reset) begin
+            // The tiles clear one edge after the strips, so the group that reaches dsp_* at this
+            // edge still leaves, and dsp_* is zero from the next cycle
+            east_group = out_group;
             clear_core();
         end else begin
-            // Count the slots leaving in this cycle
+            // Count the slots that left in the cycle before
             fold_add = 0;
             clear_add = 0;
             /* verilator unroll_disable */
             for (int s = 0; s < 8; s++) begin
-                if (out_group[s].valid && out_group[s].folded) begin
+                if (east_group[s].valid && east_group[s].folded) begin
                     fold_add++;
-                    if (!out_group[s].materialize && out_group[s].write && out_group[s].rd != 5'd0) begin
+                    if (!east_group[s].materialize && east_group[s].write && east_group[s].rd != 5'd0) begin
                         clear_add++;
                     end
                 end
@@ -563,7 +571,9 @@ module cfu_model #(
                 exclude_left--;
             end
 
-            // Advance the pipeline
+            // Advance the pipeline, with one more stage for the tile input register, so that a
+            // group leaves on dsp_* nine cycles after it is presented
+            east_group = out_group;
             out_group = history[6];
             /* verilator unroll_disable */
             for (int k = 6; k > 0; k--) begin
@@ -575,20 +585,20 @@ module cfu_model #(
         // Drive the east outputs
         /* verilator unroll_disable */
         for (int s = 0; s < 8; s++) begin
-            dsp_valid[s] <= out_group[s].valid;
-            dsp_rd[5*s +: 5] <= out_group[s].rd;
-            dsp_rs1[5*s +: 5] <= out_group[s].rs1;
-            dsp_rs2[5*s +: 5] <= out_group[s].rs2;
-            dsp_use_rs1[s] <= out_group[s].use_rs1;
-            dsp_use_rs2[s] <= out_group[s].use_rs2;
-            dsp_write[s] <= out_group[s].write;
-            dsp_class[4*s +: 4] <= out_group[s].op_class;
-            dsp_branch[s] <= out_group[s].branch;
-            dsp_trap[s] <= out_group[s].trap;
-            dsp_imm[32*s +: 32] <= out_group[s].imm;
-            dsp_folded[s] <= out_group[s].valid && out_group[s].folded;
-            dsp_value[32*s +: 32] <= (out_group[s].valid && out_group[s].folded) ? out_group[s].value : 32'd0;
-            dsp_materialize[s] <= out_group[s].valid && out_group[s].materialize;
+            dsp_valid[s] <= east_group[s].valid;
+            dsp_rd[5*s +: 5] <= east_group[s].rd;
+            dsp_rs1[5*s +: 5] <= east_group[s].rs1;
+            dsp_rs2[5*s +: 5] <= east_group[s].rs2;
+            dsp_use_rs1[s] <= east_group[s].use_rs1;
+            dsp_use_rs2[s] <= east_group[s].use_rs2;
+            dsp_write[s] <= east_group[s].write;
+            dsp_class[4*s +: 4] <= east_group[s].op_class;
+            dsp_branch[s] <= east_group[s].branch;
+            dsp_trap[s] <= east_group[s].trap;
+            dsp_imm[32*s +: 32] <= east_group[s].imm;
+            dsp_folded[s] <= east_group[s].valid && east_group[s].folded;
+            dsp_value[32*s +: 32] <= (east_group[s].valid && east_group[s].folded) ? east_group[s].value : 32'd0;
+            dsp_materialize[s] <= east_group[s].valid && east_group[s].materialize;
         end
         fold_count <= fold_count_q;
         clear_count <= clear_count_q;

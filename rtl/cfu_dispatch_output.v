@@ -57,8 +57,19 @@ module cfu_dispatch_output (
     reg        blocks;
     reg        overwrites;
 
-    // Squash the group leaving R6 while flush is high, because the tiles clear R6 only at the next edge
-    assign taken = {8{rst_n & ~flush}} & slot_valid;
+    reg        tile_rst_n;
+    reg        tile_flush;
+
+    // Delay the reset and flush by the tiles' input register, so that both act on the group they
+    // act on in the tiles
+    always @(posedge clk) begin
+        tile_rst_n <= rst_n;
+        tile_flush <= flush;
+    end
+
+    // Squash the group leaving R6 while the tiles' flush is high, because they clear R6 only at
+    // the next edge
+    assign taken = {8{tile_rst_n & ~tile_flush}} & slot_valid;
     assign folded = taken & slot_folded;
 
     // Decode each slot

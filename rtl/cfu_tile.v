@@ -49,25 +49,68 @@ module cfu_tile #(
     output reg  [31:0]  out_imm
 );
 
+    // Register every input from the top one cycle ahead of the lookup, which then has the whole
+    // cycle. The tile runs one cycle behind the top's registers, so the east strip delays its own
+    // flush and reset to match.
+    reg         in_rst_n;
+    reg  [3:0]  in_fold_enable;
+    reg  [7:0]  in_grp_valid;
+    reg  [39:0] in_grp_rd;
+    reg  [39:0] in_grp_rs1;
+    reg  [39:0] in_grp_rs2;
+    reg  [7:0]  in_grp_use_rs1;
+    reg  [7:0]  in_grp_use_rs2;
+    reg  [7:0]  in_grp_write;
+    reg  [31:0] in_grp_class;
+    reg  [31:0] in_slot_imm;
+    reg         in_slot_branch;
+    reg         in_slot_trap;
+    reg         in_flush;
+    reg         in_restore_valid;
+    reg  [1:0]  in_restore_row;
+    reg         in_restore_known;
+    reg  [31:0] in_restore_value;
+
+    always @(posedge clk) begin
+        in_rst_n         <= rst_n;
+        in_fold_enable   <= fold_enable;
+        in_grp_valid     <= grp_valid;
+        in_grp_rd        <= grp_rd;
+        in_grp_rs1       <= grp_rs1;
+        in_grp_rs2       <= grp_rs2;
+        in_grp_use_rs1   <= grp_use_rs1;
+        in_grp_use_rs2   <= grp_use_rs2;
+        in_grp_write     <= grp_write;
+        in_grp_class     <= grp_class;
+        in_slot_imm      <= slot_imm;
+        in_slot_branch   <= slot_branch;
+        in_slot_trap     <= slot_trap;
+        in_flush         <= flush;
+        in_restore_valid <= restore_valid;
+        in_restore_row   <= restore_row;
+        in_restore_known <= restore_known;
+        in_restore_value <= restore_value;
+    end
+
     // Tie the scan outputs low until the flow stitches the chains
     assign scan_out = 2'b00;
 
-    wire keep = rst_n & ~flush;
+    wire keep = in_rst_n & ~in_flush;
 
     // Select the own slot's fields from the group
-    wire        own_valid   = grp_valid[slot_id];
-    wire [4:0]  own_rs1     = grp_rs1[5*slot_id +: 5];
-    wire [4:0]  own_rs2     = grp_rs2[5*slot_id +: 5];
-    wire [55:0] own_fields  = {grp_rd[5*slot_id +: 5],
+    wire        own_valid   = in_grp_valid[slot_id];
+    wire [4:0]  own_rs1     = in_grp_rs1[5*slot_id +: 5];
+    wire [4:0]  own_rs2     = in_grp_rs2[5*slot_id +: 5];
+    wire [55:0] own_fields  = {in_grp_rd[5*slot_id +: 5],
                                own_rs1,
                                own_rs2,
-                               grp_use_rs1[slot_id],
-                               grp_use_rs2[slot_id],
-                               grp_write[slot_id],
-                               grp_class[4*slot_id +: 4],
-                               slot_branch,
-                               slot_trap,
-                               slot_imm};
+                               in_grp_use_rs1[slot_id],
+                               in_grp_use_rs2[slot_id],
+                               in_grp_write[slot_id],
+                               in_grp_class[4*slot_id +: 4],
+                               in_slot_branch,
+                               in_slot_trap,
+                               in_slot_imm};
 
     // Writers of the last six groups, kept for the table write at distance 6
     reg  [47:0]                 hist_writer;
@@ -105,7 +148,7 @@ module cfu_tile #(
         .keep                (keep),
         .table_excluded_next (|exclude_next),
         .write_valid         (group_writer),
-        .write_rd            (grp_rd),
+        .write_rd            (in_grp_rd),
         .write_cand          (group_cand),
         .write_level         (group_level),
         .map_valid           (map_valid),
@@ -135,16 +178,16 @@ module cfu_tile #(
         .WINDOW_DEPTH (WINDOW_DEPTH)
     ) u_lookup (
         .slot_id          (slot_id),
-        .fold_enable      (fold_enable),
-        .grp_valid        (grp_valid),
-        .grp_rd           (grp_rd),
-        .grp_rs1          (grp_rs1),
-        .grp_rs2          (grp_rs2),
-        .grp_use_rs1      (grp_use_rs1),
-        .grp_use_rs2      (grp_use_rs2),
-        .grp_write        (grp_write),
-        .grp_class        (grp_class),
-        .slot_imm         (slot_imm),
+        .fold_enable      (in_fold_enable),
+        .grp_valid        (in_grp_valid),
+        .grp_rd           (in_grp_rd),
+        .grp_rs1          (in_grp_rs1),
+        .grp_rs2          (in_grp_rs2),
+        .grp_use_rs1      (in_grp_use_rs1),
+        .grp_use_rs2      (in_grp_use_rs2),
+        .grp_write        (in_grp_write),
+        .grp_class        (in_grp_class),
+        .slot_imm         (in_slot_imm),
         .map_valid        (map_valid),
         .map_excluded     (map_excluded),
         .map_ge           (map_ge),
@@ -174,9 +217,9 @@ module cfu_tile #(
     // Known-value table, written from the capture register
     cfu_known_table u_table (
         .clk             (clk),
-        .rst_n           (rst_n),
+        .rst_n           (in_rst_n),
         .scan_enable     (scan_enable),
-        .flush           (flush),
+        .flush           (in_flush),
         .capture_lanes   (capture_lanes),
         .capture_restore (capture_restore),
         .capture_row     (capture_row),
@@ -191,14 +234,14 @@ module cfu_tile #(
     // Shift the history, dropping every group on a flush
     always @(posedge clk) begin
         hist_writer <= keep ? {hist_writer[39:0], group_writer} : 48'd0;
-        hist_rd     <= {hist_rd[199:0], grp_rd};
+        hist_rd     <= {hist_rd[199:0], in_grp_rd};
     end
 
     // Count the lookups that follow a flush
     always @* begin
-        if (!rst_n)
+        if (!in_rst_n)
             exclude_next = 3'd0;
-        else if (flush)
+        else if (in_flush)
             exclude_next = 3'd6;
         else if (table_excluded)
             exclude_next = exclude_count - 3'd1;
@@ -409,20 +452,20 @@ module cfu_tile #(
                 always @(posedge clk) begin
                     valid_r  <= keep & valid_q[STAGE];
                     fields_r <= fields_q[56*STAGE +: 56];
-                    if (restore_valid) begin
-                        result_r[32]   <= rst_n & restore_known;
-                        result_r[31:0] <= restore_value;
+                    if (in_restore_valid) begin
+                        result_r[32]   <= in_rst_n & in_restore_known;
+                        result_r[31:0] <= in_restore_value;
                     end else begin
                         result_r <= result_next;
                     end
-                    restore_pending     <= rst_n & restore_valid;
-                    restore_pending_row <= restore_row;
+                    restore_pending     <= in_rst_n & in_restore_valid;
+                    restore_pending_row <= in_restore_row;
                 end
 
                 // Capture every N3 lane for the table write in the next cycle
                 always @(posedge clk) begin
                     capture_lanes   <= n3_in;
-                    capture_restore <= rst_n & restore_pending;
+                    capture_restore <= in_rst_n & restore_pending;
                     capture_row     <= restore_pending_row;
                 end
             end

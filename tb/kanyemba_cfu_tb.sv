@@ -192,6 +192,10 @@ module kanyemba_cfu_tb;
     localparam bit [3:0] SRLW = 4'd12;
     localparam bit [3:0] SRAW = 4'd13;
 
+    // A group presented in cycle n is on dsp_* in cycle n + 9, eight cycles after R0 samples it
+    localparam int DSP_DELAY = 9;
+    localparam int LATENCY = 8;
+
     localparam int MODE_IDLE = 0;
     localparam int MODE_RANDOM = 1;
     localparam int MODE_WORKLOAD = 2;
@@ -742,7 +746,8 @@ module kanyemba_cfu_tb;
             if (bad) begin
                 mismatches++;
                 if (mismatches <= 12) begin
-                    $display("MISMATCH cycle %0d slot %0d (group presented in cycle %0d)", cycle, s, cycle - 8);
+                    $display("MISMATCH cycle %0d slot %0d (group presented in cycle %0d)", cycle, s,
+                             cycle - DSP_DELAY);
                     $display("  block %s", slot_text(dsp_valid, dsp_rd, dsp_rs1, dsp_rs2, dsp_use_rs1, dsp_use_rs2,
                              dsp_write, dsp_class, dsp_branch, dsp_trap, dsp_imm, dsp_folded, dsp_value,
                              dsp_materialize, s));
@@ -773,14 +778,14 @@ module kanyemba_cfu_tb;
         end
 
         // Check the directed fold outcomes
-        if (expect_by_cycle.exists(cycle - 8)) begin
+        if (expect_by_cycle.exists(cycle - DSP_DELAY)) begin
             bit [15:0] expected;
-            expected = expect_by_cycle[cycle - 8];
+            expected = expect_by_cycle[cycle - DSP_DELAY];
             if ((dsp_folded & expected[15:8]) !== (expected[7:0] & expected[15:8])) begin
                 fail($sformatf("directed group of cycle %0d folded %b, expected %b on slots %b",
-                               cycle - 8, dsp_folded, expected[7:0], expected[15:8]));
+                               cycle - DSP_DELAY, dsp_folded, expected[7:0], expected[15:8]));
             end
-            expect_by_cycle.delete(cycle - 8);
+            expect_by_cycle.delete(cycle - DSP_DELAY);
         end
     endtask
 
@@ -2479,8 +2484,8 @@ module kanyemba_cfu_tb;
         if (groups != window) begin
             fail("the workload did not deliver one full group a cycle");
         end
-        if (latency_seen != 7) begin
-            fail($sformatf("latency %0d edges", latency_seen));
+        if (latency_seen != LATENCY) begin
+            fail($sformatf("latency %0d edges, expected %0d", latency_seen, LATENCY));
         end
         if (workload_unfolded != 0) begin
             fail($sformatf("%0d workload slots did not fold", workload_unfolded));

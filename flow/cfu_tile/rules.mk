@@ -3,6 +3,10 @@
 TILE_BUILD ?= build/cfu_tile
 TILE_THREADS ?= 4
 TILE_ROUTE_ITERATIONS ?= 30
+
+# Outline declared at the RTL freeze, which the top is planned around; later RTL changes keep it while the
+# floorplan's utilization stays within the check's two points of 52%
+TILE_DIE ?= 196.992 53.460
 TILE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
 TILE_RTL ?= $(shell $(TILE_PYTHON) scripts/tile_rtl_files.py cfu_tile rtl)

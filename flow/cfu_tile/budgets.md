@@ -18,11 +18,11 @@ clock-to-output of about 60 ps and a setup of about 20 ps.
 
 | Ports | Direction | Launched or captured by | Max delay (ps) | Left inside the tile (ps) |
 |---|---|---|---|---|
-| `grp_*`, `slot_imm`, `slot_branch`, `slot_trap` | in | R0, west strip | 350 | 620 |
+| `grp_*`, `slot_imm`, `slot_branch`, `slot_trap` | in | R0, west strip, into RI | 700 | 270 |
+| `restore_*` | in | retirement-side table read, south strip, into RI | 700 | 270 |
+| `flush`, `fold_enable` | in | south strip registers, into RI | 700 | 270 |
+| `rst_n` | in | the tile's reset distribution register, into RI | 700 | 270 |
 | `n0_in` to `n3_in` | in | R2 to R5 of another tile | 350 | 620 |
-| `restore_*` | in | retirement-side table read, south strip | 450 | 520 |
-| `flush`, `fold_enable` | in | south strip registers | 300 | 670 |
-| `rst_n` | in | the tile's reset distribution register | 250 | 720 |
 | `slot_id` | in | tie cells | 100 | 870 |
 | `scan_enable`, `scan_in` | in | top scan ports | 300 | 670 |
 | `n0_out` to `n3_out` | out | next level stage in every tile | 850 | 120 |
@@ -35,14 +35,17 @@ are safe for both sides.
 
 ## Derivation
 
-### Group from R0
+### Inputs into RI
 
+Every input from the top's registers lands in RI, the tile's input register, and the lookup
+then has the whole next cycle.
+With 620 ps from the pin, the fourth back-end pass took 786 ps for the youngest-writer search,
+the level bounds and the table read into R1.
+RI needs an input buffer, a few hold buffers and its setup, for which 270 ps is ample, so the
+top gets 700 ps at the pin.
 R0 sits in the west strip, and the same `grp_*` nets reach all eight tiles, up to about 330 um
-away.
-R0's clock-to-output (60 ps), about 150 ps of repeated wire and 40 ps for the branches to eight
-tiles come to 250 ps, and 100 ps more covers the detour through the gaps.
-The tile then has 620 ps for the youngest-writer search, the level bounds and the table read
-into R1.
+away: R0's clock-to-output (60 ps), about 150 ps of repeated wire, 40 ps for the branches and
+100 ps for the detour through the gaps come to 350 ps, well inside 700 ps.
 The `slot_*` fields reach a single tile but share the budget, since the farthest tile is as far
 away.
 
@@ -72,22 +75,16 @@ materialize logic and the event counters.
 With 120 ps in the tile, the top has 820 ps after its own uncertainty for up to 300 um of wire
 through the shared gaps (about 170 ps) and the materialize logic across all eight slots.
 
-### Recovery copy
+### Recovery copy, flush, fold enables and reset
 
 In cycle *T + 2 + r* the south strip selects row *r* of the retirement-side table and drives one
 entry to each tile.
 The row counter's clock-to-output (60 ps), a four-way select across 36 bits (about 150 ps) and up
-to 200 um of wire (about 100 ps) come to about 310 ps, which 450 ps covers with room.
-Inside the tile the entry passes one multiplexer into R5, which needs far less than 520 ps.
-
-### Flush, fold enables and reset
-
-`flush` leaves the register that samples `rob_recover`, and `fold_enable` leaves the
-`FOLD_ENABLE` register, both in the south strip, and each net reaches all eight tiles.
-With 300 ps at the pin, the tile keeps 670 ps to fan `flush` out to the valid bits and the
-history.
-`rst_n` comes from the tile's own distribution register, which the top places beside the tile,
-so 250 ps is generous, and the tile keeps 720 ps for its reset fan-out.
+to 330 um of wire (about 150 ps) come to about 360 ps.
+`flush` leaves the register that samples `rob_recover`, `fold_enable` the `FOLD_ENABLE`
+register, and `rst_n` the tile's own distribution register, and each reaches RI well inside
+700 ps.
+RI then fans them out over the whole next cycle.
 
 ### Tie and scan ports
 
