@@ -35,7 +35,7 @@ set die_height [expr {$core_height + 2 * $margin_y}]
 # Keep an outline that the top has already planned around, when one is given
 if {[info exists ::env(TILE_DIE)] && $::env(TILE_DIE) ne ""} {
     lassign $::env(TILE_DIE) die_width die_height
-    set core_height [expr {$row_height * floor(($die_height - 2 * $margin_y) / $row_height)}]
+    set core_height [expr {$row_height * floor(($die_height - 2 * $margin_y) / $row_height + 1e-6)}]
     set rows [expr {int(round($core_height / $row_height))}]
     set die_height [expr {$core_height + 2 * $margin_y}]
 }
