@@ -143,7 +143,7 @@ cycle.
    * - RI
      - tile
      - every input from the top registered beside its pin: the group, ``FOLD_ENABLE``,
-       ``flush``, the recovery copy and the reset
+       ``flush``, the recovery copy, the reset and the slot number
    * - R1
      - tile
      - lookup: youngest-writer search, levels, candidates, table read, operands captured

@@ -50,9 +50,10 @@ module cfu_tile #(
 );
 
     // Register every input from the top one cycle ahead of the lookup, which then has the whole
-    // cycle. The tile runs one cycle behind the top's registers, so the east strip delays its own
+    // cycle. The tied slot number is registered too, so that no path starts at a constant. The tile runs one cycle behind the top's registers, so the east strip delays its own
     // flush and reset to match.
     reg         in_rst_n;
+    reg  [2:0]  in_slot_id;
     reg  [3:0]  in_fold_enable;
     reg  [7:0]  in_grp_valid;
     reg  [39:0] in_grp_rd;
@@ -73,6 +74,7 @@ module cfu_tile #(
 
     always @(posedge clk) begin
         in_rst_n         <= rst_n;
+        in_slot_id       <= slot_id;
         in_fold_enable   <= fold_enable;
         in_grp_valid     <= grp_valid;
         in_grp_rd        <= grp_rd;
@@ -98,16 +100,16 @@ module cfu_tile #(
     wire keep = in_rst_n & ~in_flush;
 
     // Select the own slot's fields from the group
-    wire        own_valid   = in_grp_valid[slot_id];
-    wire [4:0]  own_rs1     = in_grp_rs1[5*slot_id +: 5];
-    wire [4:0]  own_rs2     = in_grp_rs2[5*slot_id +: 5];
-    wire [55:0] own_fields  = {in_grp_rd[5*slot_id +: 5],
+    wire        own_valid   = in_grp_valid[in_slot_id];
+    wire [4:0]  own_rs1     = in_grp_rs1[5*in_slot_id +: 5];
+    wire [4:0]  own_rs2     = in_grp_rs2[5*in_slot_id +: 5];
+    wire [55:0] own_fields  = {in_grp_rd[5*in_slot_id +: 5],
                                own_rs1,
                                own_rs2,
-                               in_grp_use_rs1[slot_id],
-                               in_grp_use_rs2[slot_id],
-                               in_grp_write[slot_id],
-                               in_grp_class[4*slot_id +: 4],
+                               in_grp_use_rs1[in_slot_id],
+                               in_grp_use_rs2[in_slot_id],
+                               in_grp_write[in_slot_id],
+                               in_grp_class[4*in_slot_id +: 4],
                                in_slot_branch,
                                in_slot_trap,
                                in_slot_imm};
@@ -177,7 +179,7 @@ module cfu_tile #(
     cfu_lookup #(
         .WINDOW_DEPTH (WINDOW_DEPTH)
     ) u_lookup (
-        .slot_id          (slot_id),
+        .slot_id          (in_slot_id),
         .fold_enable      (in_fold_enable),
         .grp_valid        (in_grp_valid),
         .grp_rd           (in_grp_rd),
@@ -315,13 +317,13 @@ module cfu_tile #(
     end
 
     // Pick the own slot's level and candidacy, and the levels of in-group writers, after R1. Reading
-    // slot_id here relies on it being tied.
+    // in_slot_id here relies on it being tied.
     wire [1:0] chain_level_a = r1_group_level[2*r1_operand_a[35:33] +: 2];
     wire [1:0] chain_level_b = r1_group_level[2*r1_operand_b[35:33] +: 2];
 
     assign valid_q[1]                     = r1_valid;
-    assign cand_q[1]                      = r1_group_cand[slot_id];
-    assign level_q[3:2]                   = r1_group_level[2*slot_id +: 2];
+    assign cand_q[1]                      = r1_group_cand[in_slot_id];
+    assign level_q[3:2]                   = r1_group_level[2*in_slot_id +: 2];
 
     // Plan an in-group operand at its writer's level plus one, on the network of that level
     assign operand_a_q[81:41]             = {r1_operand_a[40],

@@ -25,10 +25,10 @@ def inside(box, x, y):
 
 
 def channel_of(boxes, x, y):
-    # The middle of each gap, between the outer corridor edges, carries every crossing of the spine
+    # The middle of each channel, between the outer corridor edges, carries every crossing of the spine
     middle = (boxes["corridor_west"][0], boxes["corridor_east"][2])
-    for gap in ("gap_low", "gap_high"):
-        if inside(boxes[gap], x, y):
+    for gap in ("gap_low", "middle", "gap_high"):
+        if gap in boxes and inside(boxes[gap], x, y):
             return gap + ("_middle" if middle[0] <= x <= middle[1] else "_outer")
     for name in ("spine", "south_strip", "north", "west_strip", "east_strip", "corridor_west", "corridor_east"):
         if inside(boxes[name], x, y):

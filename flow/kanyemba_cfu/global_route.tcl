@@ -39,7 +39,12 @@ puts "global_route: 8 tiles on the routing abstract, M6 blocked over each"
 # range's end layer onto the end layer, so with M7 as the end layer the tiles' M6 obstruction took every
 # M7 track over the tiles, the corridors' trunks included (M7 resources 651,468 against 1,482,580).
 set_routing_layers -signal M2-M8 -clock M2-M8
-set_global_routing_layer_adjustment M2-M7 $::env(ROUTE_ADJUSTMENT)
+set_global_routing_layer_adjustment M2-M6 $::env(ROUTE_ADJUSTMENT)
+
+# Leave M7 at its full capacity, because every corridor column needs its eight tracks in each gcell for the eight
+# lanes. With M7 derated as well, the router moved trunks into the next columns with jogs over the tiles, where no
+# horizontal layer is free (run B's database: M7 overflow 17,950 derated and 4,017 not, 167,802 and 118,283 in all).
+set_global_routing_layer_adjustment M7 0.0
 set_global_routing_layer_adjustment M8 1.0
 pin_access
 

@@ -44,19 +44,40 @@ if {$placed == 0} {
     error "pins: no tile found to align the slot pins with"
 }
 
-# Put the reorder buffer and register port on the south edge
-set south [get_ports {rob_* csr_*}]
-set_io_pin_constraint -region bottom:* -pin_names $south
-
-# Put clocks, resets and test pins under the spine, where the clock trunk starts
 set geometry [open $build_dir/floorplan.tsv]
 foreach line [split [read $geometry] \n] {
     lassign [split $line \t] item x0 y0 x1 y1
+    dict set boxes $item [list $x0 $y0 $x1 $y1]
     if {$item eq "spine"} {
         set spine [list $x0 $x1]
     }
 }
 close $geometry
+
+# Put the retirement data on the south edge by bit, the eight slots' bit b together in slice b of 33 along the
+# strip and the known bits in the last, so that the placer lays the retirement-side table out by bit
+# In slot order, each entry spread over 60 to 150 um and 974 nets of the strip's own logic crossed its middle at
+# global placement against about 744 horizontal tracks; by bit, at most 681 crossed any cut.
+set slice_x0 [lindex [dict get $boxes west_strip] 2]
+set slice_width [expr {([lindex [dict get $boxes east_strip] 0] - $slice_x0) / 33.0}]
+for {set bit 0} {$bit <= 32} {incr bit} {
+    set names {}
+    for {set slot 0} {$slot < 8} {incr slot} {
+        if {$bit == 32} {
+            lappend names "rob_retire_known\[$slot\]"
+        } else {
+            lappend names "rob_retire_value\[[expr {32 * $slot + $bit}]\]"
+        }
+    }
+    set x0 [expr {$slice_x0 + $bit * $slice_width}]
+    set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $x0 [expr {$x0 + $slice_width}]] -pin_names [get_ports $names]
+}
+
+# Put the rest of the reorder buffer and the register port on the south edge
+set south [get_ports {rob_retire_valid* rob_retire_rd* rob_recover csr_*}]
+set_io_pin_constraint -region bottom:* -pin_names $south
+
+# Put clocks, resets and test pins under the spine, where the clock trunk starts
 lassign $spine spine_x0 spine_x1
 set test_pins [get_ports {clk rst_n cfg_clk cfg_rst_n scan_enable test_mode scan_in* scan_out*}]
 set_io_pin_constraint -region [format "bottom:%.3f-%.3f" [expr {$spine_x0 - 30}] [expr {$spine_x1 + 30}]] -pin_names $test_pins

@@ -190,7 +190,11 @@ foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
 # Spread the cells around the tiles, timing driven
 # Stop at 25% overflow, before the placer's last timing reweight at 21%: past it the placement diverged, once
 # reverting to its snapshot at 19.4% and twice stopping on an invalid step (GPL-0305), the last time from 20.7%
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -overflow 0.25 -pad_left 1 -pad_right 1
+# Place again without timing if it diverges all the same, rather than stop the flow
+if {[catch {global_placement -timing_driven -density $::env(PLACE_DENSITY) -overflow 0.25 -pad_left 1 -pad_right 1} message]} {
+    puts "place: timing-driven global placement failed ($message), placing again without timing"
+    global_placement -density $::env(PLACE_DENSITY) -overflow 0.25 -pad_left 1 -pad_right 1
+}
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }
