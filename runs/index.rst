@@ -400,6 +400,46 @@ The tile and top back-end runs used the RTL of bbec206 and the placed tile views
      - 167,802
      - not routed
      - 3,469.2 placed (23,204 cells)
+   * - Tile back end, sixth pass, clock tree
+     - df67b8e
+     - tile
+     - clock tree and hold, input register RI
+     - -34.0
+     - -3.86
+     - +5.4 at FF
+     - not routed
+     - not routed
+     - not recorded
+   * - Tile back end, sixth pass, global route
+     - df67b8e
+     - tile
+     - global route
+     - -191.7
+     - -19.1
+     - -14.0 at FF
+     - 0
+     - not routed
+     - not recorded (47,819 cells)
+   * - Tile back end, sixth pass, placement margin trial
+     - df67b8e with a 150 ps sizing margin, not kept
+     - tile
+     - global route
+     - -229.8
+     - -17.9
+     - +9.0 at FF
+     - 0
+     - not routed
+     - not recorded (47,675 cells)
+   * - Top south strip, run B with M7 underated
+     - f8562c7 with df67b8e's global_route.tcl
+     - top
+     - global route, routing abstract
+     - not timed
+     - not timed
+     - not timed
+     - 118,283
+     - not routed
+     - 3,469.2 placed (23,204 cells)
 
 Records of the runs that decided something:
 
@@ -428,3 +468,5 @@ Records of the runs that decided something:
 - Tile sign-off, fourth pass
 - Tile back end, fifth pass
 - Top global route on the three-channel plan
+- Tile back end, sixth pass
+- Top south strip: retirement pins by bit and M7 in the global route

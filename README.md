@@ -39,7 +39,7 @@ Placement figures have ideal clocks, and later ones propagated clocks.
 | Core clock, top | 1.0 GHz, setup slack at least 0 | WNS +0.7 ps, TNS 0, after placement, every timing class met; -57.8 ps on `fold_enable` into tile 7 in the landing check of 0f41fdf, before a fold-enable register stood in each gap | landing check of 48bb79b; Top placement with a fold-enable register in each gap |
 | Core clock, top, later stages | 1.0 GHz | three-channel plan: WNS -84.5 ps after placement, -153.2 ps after the clock tree, -254.4 ps (TNS -48.5 ns) on global routes that overflow by 167,802 | Top global route on the three-channel plan, run B, f8562c7 |
 | Hold | at least 0 at SS and FF | tile +3.9 ps at FF in the sign-off run of the fourth pass; top -128.2 ps over both corners on the overflowing global routes of run B, and -57.0 ps in shift mode | Tile sign-off, fourth pass; Top global route on the three-channel plan, run B |
-| Latency, west input register to east output register | at most 8 cycles | 7 cycles | bench run `test=workload`, landing check of 48bb79b |
+| Latency, west input register to east output register | at most 8 cycles | 8 cycles (the tile's input register RI takes the plan's spare cycle) | bench run `test=workload`, landing check of df67b8e |
 | Throughput | one group a cycle | 1.000 group a cycle | same run |
 | `map_*` input delay | 400 ps | met, +95.3 ps worst over all input ports, after placement | landing check of 48bb79b |
 | `dsp_*` output delay | 450 ps | met, +81.1 ps worst over all output ports, after placement | same run |
