@@ -15,6 +15,8 @@
     "rtl/cfu_rename_alu.v",
     "rtl/cfu_reset_distribution.v",
     "rtl/cfu_reset_sync.v",
+    "rtl/cfu_retire_bit.v",
+    "rtl/cfu_retire_group.v",
     "rtl/cfu_retire_table.v",
     "rtl/cfu_sync.v",
     "rtl/cfu_tile.v",

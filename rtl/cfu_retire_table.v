@@ -13,13 +13,15 @@ module cfu_retire_table (
     output wire [255:0] row_value
 );
 
-    reg  [7:0]    retire_valid;
-    reg  [39:0]   retire_rd;
-    reg  [7:0]    retire_known;
-    reg  [255:0]  retire_value;
+    reg  [7:0]   retire_valid;
+    reg  [39:0]  retire_rd;
+    reg  [7:0]   retire_known;
+    reg  [255:0] retire_value;
 
-    wire [31:0]   table_known;
-    wire [1023:0] table_value;
+    wire [127:4] select_low;
+    wire [63:2]  select_high;
+    wire [263:0] slot_bits;
+    wire [263:0] row_bits;
 
     // Register the retirement writes
     always @(posedge clk) begin
@@ -29,23 +31,13 @@ module cfu_retire_table (
         retire_value <= rob_retire_value;
     end
 
-    // Hold x0 as known zero
-    assign table_known[0] = 1'b1;
-    assign table_value[31:0] = 32'd0;
-
     genvar e;
     genvar s;
     generate
         for (e = 1; e < 32; e = e + 1) begin : g_entry
             wire [7:0] hit;
-            wire       entry_enable;
-            wire       entry_clk;
             reg  [7:0] select;
             reg        higher;
-            reg        known_next;
-            reg [31:0] value_next;
-            reg        entry_known;
-            reg [31:0] entry_value;
             integer    slot;
 
             // Decode the eight write ports for this entry
@@ -60,36 +52,53 @@ module cfu_retire_table (
                     select[slot] = hit[slot] & ~higher;
                     higher = higher | hit[slot];
                 end
-                known_next = 1'b0;
-                value_next = 32'd0;
-                for (slot = 0; slot < 8; slot = slot + 1) begin
-                    known_next = known_next | (select[slot] & retire_known[slot]);
-                    value_next = value_next | (retire_value[32*slot +: 32] & {32{select[slot]}});
-                end
             end
 
-            // Enable the clock during reset as well, so that the synchronous clear reaches the entry
-            assign entry_enable = (|hit) | ~rst_n;
-
-            cfu_clock_gate u_clock_gate (
-                .clk         (clk),
-                .enable      (entry_enable),
-                .test_enable (scan_enable),
-                .gated_clk   (entry_clk)
-            );
-
-            always @(posedge entry_clk) begin
-                entry_known <= rst_n & known_next;
-                entry_value <= value_next;
-            end
-
-            assign table_known[e] = entry_known;
-            assign table_value[32*e +: 32] = entry_value;
+            // Send the pick as the slot within a half and the half, six wires an entry instead of eight and a clock,
+            // because every bit group along the strip needs it
+            assign select_low[4*e +: 4] = select[3:0] | select[7:4];
+            assign select_high[2*e] = |select[3:0];
+            assign select_high[2*e+1] = |select[7:4];
         end
     endgenerate
 
-    // Read the row straight from the entries, so that a write taken at the edge that starts the row's cycle is copied
-    assign row_known = table_known[8*read_row +: 8];
-    assign row_value = table_value[256*read_row +: 256];
+    // Order the slots' bits by word bit, the known flag above bit 31
+    genvar w;
+    generate
+        for (w = 0; w < 33; w = w + 1) begin : g_word_bit
+            for (s = 0; s < 8; s = s + 1) begin : g_slot
+                if (w == 32) begin : g_known
+                    assign slot_bits[8*w + s] = retire_known[s];
+                    assign row_known[s] = row_bits[8*w + s];
+                end else begin : g_value
+                    assign slot_bits[8*w + s] = retire_value[32*s + w];
+                    assign row_value[32*s + w] = row_bits[8*w + s];
+                end
+            end
+        end
+    endgenerate
+
+    // Keep each group of bits with its own clock gates, so that only the picks run the strip's length
+    genvar g;
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : g_group
+            localparam LOW = 8 * g;
+            localparam WIDTH = (g == 3) ? 9 : 8;
+
+            cfu_retire_group #(
+                .WIDTH     (WIDTH),
+                .KNOWN_TOP (g == 3)
+            ) u_group (
+                .clk         (clk),
+                .rst_n       (rst_n),
+                .scan_enable (scan_enable),
+                .slot_bits   (slot_bits[8*LOW +: 8*WIDTH]),
+                .select_low  (select_low),
+                .select_high (select_high),
+                .read_row    (read_row),
+                .row_bits    (row_bits[8*LOW +: 8*WIDTH])
+            );
+        end
+    endgenerate
 
 endmodule

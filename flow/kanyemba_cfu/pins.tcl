@@ -73,9 +73,16 @@ for {set bit 0} {$bit <= 32} {incr bit} {
     set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $x0 [expr {$x0 + $slice_width}]] -pin_names [get_ports $names]
 }
 
-# Put the rest of the reorder buffer and the register port on the south edge
-set south [get_ports {rob_retire_valid* rob_retire_rd* rob_recover csr_*}]
+# Put the rest of the reorder buffer on the south edge
+set south [get_ports {rob_retire_valid* rob_retire_rd* rob_recover}]
 set_io_pin_constraint -region bottom:* -pin_names $south
+
+# Put the register port at the east end of the south edge, next to the registers in the east strip
+# Under the spine, its logic sat in the middle of the strip, where the table's picks already fill the tracks,
+# and 40 to 60 of its nets crossed every cut from there to the east strip.
+set port_x1 [lindex [dict get $boxes east_strip] 0]
+set csr_pins [get_ports {csr_*}]
+set_io_pin_constraint -region [format "bottom:%.3f-%.3f" [expr {$port_x1 - 40}] $port_x1] -pin_names $csr_pins
 
 # Put clocks, resets and test pins under the spine, where the clock trunk starts
 lassign $spine spine_x0 spine_x1
