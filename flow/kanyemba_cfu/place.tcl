@@ -187,6 +187,33 @@ foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
     repair_tie_fanout -separation 1 [get_name [get_property [lindex $lib_cell 0] library]]/$cell/$port
 }
 
+# Hold the retirement-side table's entry registers in the south strip, bit b of every entry in the b-th of the 33
+# slices under the pins of that bit, eleven rows of three
+# Left free, the placer drew 5,361 of the table's 9,017 cells up into the lower gap beside the tiles' restore pins.
+# A fence of the strip did not serve, because the global placer counts the spine's blockage into the fence's area
+# (GPL-0301), and with the blockage cut down it diverged at 62% overflow (GPL-0305).
+set slice_x0 [lindex [dict get $boxes west_strip] 2]
+set slice_width [expr {([lindex [dict get $boxes east_strip] 0] - $slice_x0) / 33.0}]
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set table_flops 0
+foreach inst [$block getInsts] {
+    if {![regexp {^u_retire_table\.g_group\\?\[(\d)\\?\]\.u_group/g_bit\\?\[(\d)\\?\]\.u_bit/g_entry\\?\[(\d+)\\?\]\.stored} \
+            [$inst getName] -> group bit entry]} {
+        continue
+    }
+    set word_bit [expr {8 * $group + $bit}]
+    set x [expr {$slice_x0 + $word_bit * $slice_width + 0.5 + (($entry - 1) % 3) * 4.0}]
+    set y [expr {(2 + 4 * (($entry - 1) / 3)) * $row_height}]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+    incr table_flops
+}
+if {$table_flops != 33 * 31} {
+    error "place: $table_flops entry registers of the retirement-side table found, not [expr {33 * 31}]"
+}
+puts [format "place: %d entry registers of the retirement-side table held in 33 slices of %.2f um" $table_flops $slice_width]
+
 # Spread the cells around the tiles, timing driven
 # Stop at 25% overflow, before the placer's last timing reweight at 21%: past it the placement diverged, once
 # reverting to its snapshot at 19.4% and twice stopping on an invalid step (GPL-0305), the last time from 20.7%
