@@ -2,6 +2,7 @@
   "top": "kanyemba_cfu",
   "files": [
     "rtl/cfu_clock_gate.v",
+    "rtl/cfu_copy_row.v",
     "rtl/cfu_csr_port.v",
     "rtl/cfu_csr_registers.v",
     "rtl/cfu_dispatch_output.v",

@@ -10,8 +10,6 @@ module cfu_recovery (
 );
 
     reg recover_pulse;
-    reg copy_active;
-    reg [1:0] copy_row;
 
     // Register the recovery pulse
     always @(posedge clk) begin
@@ -20,21 +18,12 @@ module cfu_recovery (
 
     assign flush = recover_pulse;
 
-    // Step through the rows
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            copy_active <= 1'b0;
-            copy_row <= 2'd0;
-        end else if (recover_pulse) begin
-            copy_active <= 1'b1;
-            copy_row <= 2'd0;
-        end else if (copy_active) begin
-            copy_active <= (copy_row != 2'd3);
-            copy_row <= copy_row + 2'd1;
-        end
-    end
-
-    assign restore_valid = copy_active;
-    assign restore_row = copy_row;
+    cfu_copy_row u_copy_row (
+        .clk    (clk),
+        .rst_n  (rst_n),
+        .start  (recover_pulse),
+        .active (restore_valid),
+        .row    (restore_row)
+    );
 
 endmodule

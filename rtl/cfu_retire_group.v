@@ -11,11 +11,23 @@ module cfu_retire_group #(
     input  wire [8*WIDTH-1:0] slot_bits,
     input  wire [127:4]       select_low,
     input  wire [63:2]        select_high,
-    input  wire [1:0]         read_row,
+    input  wire               flush,
     output wire [8*WIDTH-1:0] row_bits
 );
 
     wire [31:1] entry_clk;
+    wire        copy_active;
+    wire [1:0]  read_row;
+
+    // Count the copy's rows here as well, because one row register for the whole strip drove 264 row selects
+    // through a chain of eight buffers, and the far restore paths missed by 143.6 ps at placement
+    cfu_copy_row u_copy_row (
+        .clk    (clk),
+        .rst_n  (rst_n),
+        .start  (flush),
+        .active (copy_active),
+        .row    (read_row)
+    );
 
     // Gate each entry's clock here, so that the gated clocks stay within the group
     genvar e;

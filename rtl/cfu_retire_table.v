@@ -8,7 +8,7 @@ module cfu_retire_table (
     input  wire [39:0]  rob_retire_rd,
     input  wire [7:0]   rob_retire_known,
     input  wire [255:0] rob_retire_value,
-    input  wire [1:0]   read_row,
+    input  wire         flush,
     output wire [7:0]   row_known,
     output wire [255:0] row_value
 );
@@ -95,7 +95,7 @@ module cfu_retire_table (
                 .slot_bits   (slot_bits[8*LOW +: 8*WIDTH]),
                 .select_low  (select_low),
                 .select_high (select_high),
-                .read_row    (read_row),
+                .flush       (flush),
                 .row_bits    (row_bits[8*LOW +: 8*WIDTH])
             );
         end

@@ -603,7 +603,7 @@ module kanyemba_cfu (
         .rob_retire_rd    (rob_retire_rd),
         .rob_retire_known (rob_retire_known),
         .rob_retire_value (rob_retire_value),
-        .read_row         (restore_row),
+        .flush            (flush),
         .row_known        (restore_known),
         .row_value        (restore_value)
     );
