@@ -491,6 +491,17 @@ The top routes signals up to M7, and M7 is its only signal layer over a tile.
 M7 runs vertically, which is why the spine is vertical and the tiles are wide.
 Horizontal top-level wires use only the gaps and the strips.
 
+The south strip holds the retirement-side table by bit.
+Bit *b* of the eight retirement slots enters at the *b*-th of 33 equal slices of the south
+edge, the known flags in the last, and the 31 entries of that bit stand in the same slice.
+Each entry's write pick runs the strip's length as six wires, the slot within a half of the
+group and the half, and each bit decodes it, because eight one-hot selects and a gated clock
+for each entry took about 280 of the strip's roughly 490 horizontal tracks.
+Each quarter of the bits gates its own entry clocks and counts the recovery copy's rows itself,
+so that no gated clock or row select runs the whole strip.
+The register port's pins sit at the east end of the south edge, next to the registers in the
+east strip.
+
 .. list-table:: Tile pins
    :header-rows: 1
 

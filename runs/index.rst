@@ -510,6 +510,16 @@ The tile and top back-end runs used the RTL of bbec206 and the placed tile views
      - 20,777
      - not routed
      - 3,378.5 placed (22,679 cells)
+   * - Top global route with the table's picks encoded, run C
+     - af00cbd, tile views from the placement
+     - top
+     - global route, routing abstract
+     - -623.2
+     - -54.6
+     - -141.2 over both corners
+     - 17,233
+     - not routed
+     - 3,507.0 placed (22,588 cells)
 
 Records of the runs that decided something:
 
@@ -542,3 +552,4 @@ Records of the runs that decided something:
 - Top south strip: retirement pins by bit and M7 in the global route
 - Tile back end, seventh pass
 - Top global route with retirement pins by bit
+- Top global route with the table's picks encoded

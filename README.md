@@ -133,15 +133,16 @@ of each instance, flat timing on final netlists, and a whole sign-off run at bot
 ## RTL freeze
 
 The RTL was frozen at commit 48bb79b.
-Three changes followed, each with the report line that asked for it:
+Four changes followed, each with the report line that asked for it:
 
 | Commit | Change | Reason |
 |---|---|---|
 | fd0ebfe | the tile registers every input from the top next to its pins (RI), in the plan's spare latency cycle | the lookup missed by 252.8 ps at SS in the tile's fourth sign-off run, with 620 ps left after the port budget |
 | df67b8e | the slot number is registered in RI too | -48.2 ps after the clock tree on paths from the slot number's tie cells |
 | add3b9a | the retirement-side table sends each entry's write pick along the south strip as six wires (the slot within a half, and the half) and each bit decodes it, with each of four bit groups gating its own entry clocks | in the top's global route of ffe7221 up to 655 strip nets crossed a cut at x = 170 to 220 um against about 490 tracks, 279 of them the table's eight selects and gated clock for each entry |
+| a5c77ee | each bit group of the retirement-side table counts the recovery copy's rows itself | one row register drove the 264 row selects through a chain of eight buffers, and restore paths missed by 143.6 ps at the top's placement |
 
-The RTL of add3b9a is the current frozen RTL. The first two changes kept the outline below, and the third touches only the top.
+The RTL of a5c77ee is the current frozen RTL. The first two changes kept the outline below, and the last two touch only the top.
 The tile netlist of 48bb79b had 5,205.0 um2 of cells with scan flops, and at the specification's
 52% tile utilization and 1.6 aspect it gave the outline below (derivation in
 `flow/cfu_tile/outline.md`).
