@@ -490,6 +490,16 @@ The tile and top back-end runs used the RTL of bbec206 and the placed tile views
      - 0
      - 3,572 router violations
      - not recorded (47,112 cells)
+   * - Tile back end, seventh pass, detailed route to pass 6 and final stage without the ECO
+     - 9457ba2, final stage run by hand
+     - tile
+     - detailed route, passes 0 to 6; extracted
+     - -121.5
+     - -9.02
+     - -3.5 at FF
+     - 0
+     - 1,896 router violations
+     - not recorded (47,112 cells)
    * - Top global route with retirement pins by bit
      - ffe7221, tile views from the placement
      - top

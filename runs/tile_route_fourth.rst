@@ -221,7 +221,7 @@ The antenna check found nothing.
 The final stage (``make build/cfu_tile/6_final.odb TILE_THREADS=14``) extracted the route: setup
 -252.8 ps (TNS -44.2 ns) at SS and hold +3.9 ps at FF, mean clock latency 273.4 ps, on the worst
 path the same ``grp_rs2[20]`` into ``r1_operand_b[6]``; the third pass had -167.4 ps.
-The routed picture, ``doc/images/cfu_tile_route.png``, now shows this pass
+The routed picture, ``doc/images/cfu_tile_route.png``, showed this pass until the seventh pass replaced it
 (``make tile-route-image``).
 The GDS, timing views and sign-off run of this route were not run in this session.
 The router's counts after each pass, against the third pass:

@@ -152,9 +152,105 @@ The pass keeps the fourth pass's grid, so the cause named there (a stacked via f
 every 1.08 um on each M5 strap) still stands; what the critical-net layer assignment adds to
 M4 and M6 was not separated from it.
 
+Detailed route to the end
+-------------------------
+
+The detailed route of the same global route ran again from its start at 12 threads with the
+pass count bounded (``make tile-route TILE_THREADS=12 TILE_ROUTE_ITERATIONS=6``, passes 0 to 6),
+on a machine shared with a top run at 3 threads and, from pass 5 on, the landing check.
+It took 5 hours and wrote ``5_route.odb`` with 1,896 violations.
+Passes 0 to 4 gave the same counts as the stopped run, so the route repeats exactly at a fixed
+thread count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations
+     - Time
+     - Fourth pass
+   * - 0
+     - 43,899
+     - 32.5 min
+     - 41,641
+   * - 1
+     - 22,199
+     - 48.8 min
+     - 17,859
+   * - 2
+     - 22,042
+     - 43.4 min
+     - 16,863
+   * - 3
+     - 6,195
+     - 57.4 min
+     - 3,064
+   * - 4
+     - 3,572
+     - 45.1 min
+     - 1,503
+   * - 5
+     - 2,592
+     - 40.6 min
+     - 876
+   * - 6, final
+     - 1,896
+     - 31.3 min
+     - 614
+
+The final count by layer is M2 817, M3 469, M4 306, M5 116, M6 37 and 148 on the vias, and by
+kind end-of-line keep-out 877, shorts 433, metal spacing 215, end-of-line spacing 211, cut
+spacing 124 and cut shorts 24 (12 rechecks); 78 of the markers involve VDD or VSS.
+The antenna check found nothing.
+The fourth pass ended at 614 with the same grid.
+How much of the difference comes from the upper-layer assignment of the critical nets, and how
+much from the input registers and other changes since the fourth pass, was not separated.
+The count was still falling by about a quarter a pass when the bound stopped it.
+
+Threshold ECO and final stage
+-----------------------------
+
+The ECO stage (``make tile-final TILE_THREADS=6``) extracted the route, timed it at -121.5 ps
+(TNS -9.00 ns) at SS and +5.4 ps hold at FF, and then crashed with a segmentation fault in the
+first threshold swap: ``odb::dbInst::swapMaster`` called the global router's callback
+``GRouteDbCbk::instItermsDirty``, which has no global-route data on a database read after the
+detailed route.
+The trial of the same stage on the global-route database, where the router's data is loaded,
+had run through.
+A likely fix is to load the router's state (``global_route -start_incremental``) before the
+swaps; it has not been tried.
+
+To measure the route, the final stage ran once by hand on a copy of ``5_route.odb`` in place of
+the ECO's database (``flow/cfu_tile/final.tcl`` at 8 threads, not through make):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Global route, 9457ba2
+     - Final, extracted, no ECO
+   * - Setup at SS
+     - -40.4 ps, TNS -1.09 ns
+     - -121.5 ps, TNS -9.02 ns
+   * - Hold at FF
+     - +9.8 ps
+     - -3.5 ps (TNS -29.6 ps)
+   * - Hold at SS
+     - not reported
+     - +19.9 ps
+   * - Mean clock latency, SS and FF
+     - 286.5 ps at the tree
+     - 272.3 ps and 162.4 ps
+
+The worst path runs from the input register ``in_grp_rs2[39]`` into the lookup's
+``r1_select_b[9]``, -121.5 ps with 148.3 ps of setup skew, and the next ones from
+``in_slot_id[2]`` into ``r1_operand_b``; the lookup leads again once the wires are extracted,
+and the level-network inputs that led at global route no longer do.
+The routed picture in ``doc/images/cfu_tile_route.png`` is this database
+(``flow/cfu_tile/image.tcl`` with ``TILE_STAGE=6_final``).
+
 What was not run
 ----------------
 
-No finished detailed route, so no ECO on extracted parasitics, final database, GDS, timing
-views or sign-off run of this pass.
-The global-route database of 9457ba2 stays in the build folder for the next detailed route.
+The threshold ECO (crashed), the GDS, the timing views and a sign-off run of this pass.
+The databases ``5_route.odb`` and the hand-run ``6_final.odb`` stay in the build folder.

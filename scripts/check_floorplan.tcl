@@ -811,7 +811,8 @@ proc check_top {} {
     set halo [expr {round([setting flow/kanyemba_cfu/taps.tcl {-halo_width_x ([0-9.]+)}] * $dbu)}]
     set spine_low [tcl::mathfunc::max {*}[lmap inst [dict get $columns west] {[$inst getBBox] xMax}]]
     set spine_high [tcl::mathfunc::min {*}[lmap inst [dict get $columns east] {[$inst getBBox] xMin}]]
-    set spine_bottom [lindex $row_lows 0]
+    set spine_bottom [tcl::mathfunc::min {*}[lmap inst [dict values $tiles] {[$inst getBBox] yMin}]]
+    set spine_top [tcl::mathfunc::max {*}[lmap inst [dict values $tiles] {[$inst getBBox] yMax}]]
     set near_tile 0
     set row_count 0
     foreach row [$block getRows] {
@@ -846,7 +847,7 @@ proc check_top {} {
                 break
             }
         }
-        if {[$box xMin] >= $spine_low && [$box xMax] <= $spine_high && [$box yMin] >= $spine_bottom} {
+        if {[$box xMin] >= $spine_low && [$box xMax] <= $spine_high && [$box yMin] >= $spine_bottom && [$box yMax] <= $spine_top} {
             incr in_spine
             if {![regexp {^(BUF|INV|HB|TAPCELL)} [$master getName]]} {
                 incr spine_logic

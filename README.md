@@ -22,10 +22,15 @@ Since then the tile registers every input next to its pins (RI), and in its seve
 worst tenth of the nets is routed first on the upper layers, which left -40.4 ps (TNS -1.09 ns)
 on the global routes against -190.3 ps without it, and a threshold ECO on the routed database
 took a trial on those parasitics to -11.5 ps (record Tile back end, seventh pass).
-That pass's detailed route has not finished.
-The top's global route on the committed flow overflows by 40,380, three quarters of it from
-nets of the south strip's own logic, which need about 200 fewer crossings in the middle of the
-strip than the 12 um strip can give (record Top global route with retirement pins by bit).
+That pass's detailed route, bounded at seven passes, ended with 1,896 router violations, and
+extracted without the ECO (which crashed in its first swap) it has -121.5 ps (TNS -9.02 ns) at
+SS and -3.5 ps hold at FF, worst again on the lookup (record Tile back end, seventh pass).
+The top's global route overflowed by 40,380, three quarters of it from nets of the south
+strip's own logic (record Top global route with retirement pins by bit).
+With the retirement-side table's write picks sent along the strip as six wires an entry and its
+registers held in the strip, it overflows by 17,233, of which the strip has 505 tracks; the rest
+is mostly M6 in the corridors, M6 over the tiles and the spine (record Top global route with the
+table's picks encoded).
 The RTL is frozen (see RTL freeze below).
 
 ## Targets and results
@@ -37,9 +42,9 @@ Placement figures have ideal clocks, and later ones propagated clocks.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, tile | 1.0 GHz, setup slack at least 0 | WNS -26.0 ps, TNS -2.04 ns, after placement; -17.3 ps in the landing check of 48bb79b, before the grid and stub changes | Tile back end, fourth pass, 38bccd0 |
-| Core clock, tile, later stages | 1.0 GHz | seventh pass: -52.6 ps after the clock tree, -40.4 ps (TNS -1.09 ns) on global routes, -11.5 ps (TNS -30.2 ps) after the threshold ECO on global-route parasitics (trial); the last sign-off run, fourth pass before RI: -252.8 ps at SS | Tile back end, seventh pass, 9457ba2 and 330f9d7; Tile sign-off, fourth pass, 2f6c9f6 |
+| Core clock, tile, later stages | 1.0 GHz | seventh pass: -52.6 ps after the clock tree, -40.4 ps (TNS -1.09 ns) on global routes, -11.5 ps (TNS -30.2 ps) after the threshold ECO on global-route parasitics (trial), -121.5 ps (TNS -9.02 ns) extracted after the detailed route without the ECO; the last sign-off run, fourth pass before RI: -252.8 ps at SS | Tile back end, seventh pass, 9457ba2 and 330f9d7; Tile sign-off, fourth pass, 2f6c9f6 |
 | Core clock, top | 1.0 GHz, setup slack at least 0 | WNS +0.7 ps, TNS 0, after placement, every timing class met; -57.8 ps on `fold_enable` into tile 7 in the landing check of 0f41fdf, before a fold-enable register stood in each gap | landing check of 48bb79b; Top placement with a fold-enable register in each gap |
-| Core clock, top, later stages | 1.0 GHz | three-channel plan: WNS -84.5 ps after placement, -153.2 ps after the clock tree, -254.4 ps (TNS -48.5 ns) on global routes that overflow by 167,802; the committed flow's global route (overflow 40,380) was timed only against the tile's placement views, which leave out the tile's clock tree | Top global route on the three-channel plan, run B, f8562c7; Top global route with retirement pins by bit, ffe7221 |
+| Core clock, top, later stages | 1.0 GHz | three-channel plan: WNS -84.5 ps after placement, -153.2 ps after the clock tree, -254.4 ps (TNS -48.5 ns) on global routes that overflow by 167,802; the later global routes (overflow 40,380, then 17,233 in run C) were timed only against the tile's placement views, which leave out the tile's clock tree | Top global route on the three-channel plan, run B, f8562c7; Top global route with the table's picks encoded, run C, af00cbd |
 | Hold | at least 0 at SS and FF | tile +3.9 ps at FF in the sign-off run of the fourth pass; top -128.2 ps over both corners on the overflowing global routes of run B, and -57.0 ps in shift mode | Tile sign-off, fourth pass; Top global route on the three-channel plan, run B |
 | Latency, west input register to east output register | at most 8 cycles | 8 cycles (the tile's input register RI takes the plan's spare cycle) | bench run `test=workload`, landing check of df67b8e |
 | Throughput | one group a cycle | 1.000 group a cycle | same run |
@@ -47,12 +52,12 @@ Placement figures have ideal clocks, and later ones propagated clocks.
 | `dsp_*` output delay | 450 ps | met, +81.1 ps worst over all output ports, after placement | same run |
 | `rob_*` input delay | 550 ps | met, within the input ports above | same run |
 | `csr_*` delays | 2.0 ns on `cfg_clk` | met, within the ports above | same run |
-| SLVT share | at most 35% of cells | tile 12.4% on the global routes of the seventh pass and 14.0% after the ECO trial, top 23.8% after placement | Tile back end, seventh pass; Top global route with retirement pins by bit |
+| SLVT share | at most 35% of cells | tile 12.4% on the global routes of the seventh pass and 14.0% after the ECO trial, top 29.5% after placement in run C | Tile back end, seventh pass; Top global route with the table's picks encoded |
 | Tile utilization | 52% | 52.0% at the floorplan, RTL of df67b8e | Tile back end, seventh pass, ffe7221 |
 | Top channels | at most 12 um | spine 11.976 um, shared gaps 11.808 um, middle channel 11.832 um | Top global route on the three-channel plan, run A |
 | Outline | about 1.6 times as wide as tall | 422.010 x 264.060 um, 1.60 | same run |
 | Static IR drop | at most 3% at 1.25 times peak power (0.6% in the tile and 1.8% in the top grid at peak power) | tile 0.518% on VDD and 0.496% on VSS at peak power (31.1 mW), fed at the M7 strap landings of the worst instance; top not measured | Tile sign-off, fourth pass, 2f6c9f6 |
-| Cells | about 26,000 a tile and 16,000 at the top, about 225,000 in all (ceilings 52,000 and 32,000) | tile 45,028 placed and 47,112 on global routes in the seventh pass; top 22,679 placed; 382,903 placed in all | Tile back end, seventh pass; Top global route with retirement pins by bit |
+| Cells | about 26,000 a tile and 16,000 at the top, about 225,000 in all (ceilings 52,000 and 32,000) | tile 45,028 placed and 47,112 on global routes in the seventh pass; top 22,588 placed in run C; 382,812 placed in all | Tile back end, seventh pass; Top global route with the table's picks encoded |
 | Coverage | 90% of lines and branches | 100% and 100% at the top and in the tile | landing check of 48bb79b |
 | Mutants | 85% of 30, 70% of 20 in control logic | top 29 of 30 and 17 of 20, tile 28 of 30 and 17 of 20 | Mutants, fourth run, f8780d6 |
 
