@@ -150,7 +150,10 @@ BUFx24 along the strip to the row selects of bit 1, and from there to ``restore_
 ``u_tile_6``, at 1,073.8 ps against 930.3 ps.
 The fix (a5c77ee) counts the copy's rows in each bit group as well, so that the row selects
 start from four registers inside the groups.
-Its placement is recorded below; its global route has not been run.
+Its placement, from the top placement of the landing check of c2c6800 (``make top-place
+top-timing TOP_THREADS=8`` with the tile views of that check's own tile placement), met setup
+at +3.9 ps with hold -7.9 ps at ideal clocks, 22,675 cells, 3,504.5 um2 and 28.0% SLVT.
+Its global route has not been run.
 
 Not run
 -------
