@@ -1465,6 +1465,141 @@ module kanyemba_cfu_tb;
         push_probe();
     endtask
 
+    // Value retired to a register in the slot sweep, each bit flipped in the inverted pass
+    function automatic bit [31:0] retire_pattern(int r, bit inverted);
+        bit [31:0] v;
+        v = (32'(r) * 32'h9E37_79B9) ^ 32'h5A3C_96E1;
+        v = v ^ (v >> 11);
+        return inverted ? ~v : v;
+    endfunction
+
+    // Retire x0..x31 over four cycles, register 8g + (s + rotation) mod 8 from slot s in cycle g
+    task automatic push_retire_rows(int rotation, bit known, bit inverted, bit recover);
+        step_t st;
+        int    r;
+        /* verilator unroll_disable */
+        for (int g = 0; g < 4; g++) begin
+            st = empty_step();
+            st.has_retire = 1'b1;
+            /* verilator unroll_disable */
+            for (int s = 0; s < 8; s++) begin
+                r = 8 * g + (s + rotation) % 8;
+                st.retire_valid[s] = 1'b1;
+                st.retire_rd[s] = 5'(r);
+                st.retire_known[s] = known;
+                st.retire_value[s] = retire_pattern(r, inverted);
+            end
+            st.recover = recover && (g == 3);
+            push(st);
+        end
+    endtask
+
+    // Reads of x0..x31 that write nothing, register 8g + (t + rotation) mod 8 in slot t of group g
+    task automatic push_table_readers(int rotation, bit known);
+        step_t st;
+        int    r;
+        /* verilator unroll_disable */
+        for (int g = 0; g < 4; g++) begin
+            st = empty_step();
+            /* verilator unroll_disable */
+            for (int t = 0; t < 8; t++) begin
+                r = 8 * g + (t + rotation) % 8;
+                st.slots[t] = add_source(5'(rnd()), 5'(r), (g + t + rotation) % 2 == 1, 32'h0);
+                st.slots[t].write = 1'b0;
+                st.expect_folded[t] = known || (r == 0);
+            end
+            st.expect_mask = 8'hFF;
+            push(st);
+        end
+    endtask
+
+    // Recovery with no retirement write of its own, then readers of every register after the copy
+    task automatic push_copy_probe(bit known);
+        step_t st;
+        st = empty_step();
+        st.recover = 1'b1;
+        push(st);
+        push_empty(6);
+        push_table_readers(0, known);
+        push_empty(3);
+    endtask
+
+    // Every retirement slot writes every register, with a value, its complement and as unknown.
+    // Each pass ends in a recovery, and the readers of the restored table sit in T + 7 to T + 10,
+    // clear of the next pass's squash.
+    task automatic test_retire_slots();
+        string passes [3];
+        passes = '{"values", "inverted values", "unknown"};
+        mode = MODE_IDLE;
+        retire_burst = 0;
+        g_recover = 0;
+        wait_queue();
+
+        // Drain the queued random retirement writes
+        while (retire_pending.size() > 0) begin
+            wait_cycles(1);
+        end
+        push_empty(8);
+        wait_queue();
+
+        /* verilator unroll_disable */
+        for (int rotation = 0; rotation < 8; rotation++) begin
+            /* verilator unroll_disable */
+            for (int pass = 0; pass < 3; pass++) begin
+                $display("cycle %0d: retirement slot sweep, register 8g + j from slot (j - %0d) mod 8, %s", cycle,
+                         rotation, passes[pass]);
+                push_retire_rows(rotation, pass != 2, pass == 1, 1'b1);
+                push_empty(6);
+                push_table_readers(rotation, pass != 2);
+                push_empty(3);
+                wait_queue();
+            end
+        end
+        push_empty(8);
+        wait_queue();
+    endtask
+
+    // Core reset alone must leave every retirement-side entry unknown for the next recovery copy
+    task automatic test_reset_table();
+        step_t st;
+
+        // Copy the table left by the power-up reset
+        push_empty(4);
+        $display("cycle %0d: recovery copy after the power-up reset", cycle);
+        push_copy_probe(1'b0);
+        wait_queue();
+
+        // Fill the table with known values and copy it
+        $display("cycle %0d: known retirement writes to x1..x31, then a recovery copy", cycle);
+        push_retire_rows(0, 1'b1, 1'b0, 1'b1);
+        push_empty(6);
+        push_table_readers(0, 1'b1);
+        push_empty(3);
+        wait_queue();
+
+        // Pulse the core reset alone, with no retirement write near either edge. The readers above
+        // must leave dsp_* first, since a reset falling in cycle n drops groups from n - 4 on.
+        push_empty(6);
+        $display("cycle %0d: core reset alone with the table full", cycle);
+        st = empty_step();
+        st.drive_reset = 1'b1;
+        st.reset_level = 1'b0;
+        push(st);
+        push_empty(10);
+        st = empty_step();
+        st.drive_reset = 1'b1;
+        st.reset_level = 1'b1;
+        push(st);
+        push_empty(6);
+        wait_queue();
+        enable_shadow = 4'hF;
+
+        // Copy again with no retirement write since the reset
+        $display("cycle %0d: recovery copy after the core reset", cycle);
+        push_copy_probe(1'b0);
+        wait_queue();
+    endtask
+
     // Raise csr_req at once, clear of the cfg_clk edges
     task automatic raise_request(input bit write, input bit [3:0] addr, input bit [31:0] wdata);
         csr_write = write;
@@ -2667,8 +2802,14 @@ module kanyemba_cfu_tb;
             "function": test_function();
             "enable": test_enable();
             "counters": test_counters();
-            "recovery": test_recovery();
-            "reset": test_reset();
+            "recovery": begin
+                test_recovery();
+                test_retire_slots();
+            end
+            "reset": begin
+                test_reset_table();
+                test_reset();
+            end
             "random": test_random();
             "sweep": begin
                 test_table();

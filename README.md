@@ -59,7 +59,7 @@ Placement figures have ideal clocks, and later ones propagated clocks.
 | Static IR drop | at most 3% at 1.25 times peak power (0.6% in the tile and 1.8% in the top grid at peak power) | tile 0.518% on VDD and 0.496% on VSS at peak power (31.1 mW), fed at the M7 strap landings of the worst instance; top not measured | Tile sign-off, fourth pass, 2f6c9f6 |
 | Cells | about 26,000 a tile and 16,000 at the top, about 225,000 in all (ceilings 52,000 and 32,000) | tile 45,028 placed and 47,112 on global routes in the seventh pass; top 22,588 placed in run C; 382,812 placed in all | Tile back end, seventh pass; Top global route with the table's picks encoded |
 | Coverage | 90% of lines and branches | 100% and 100% at the top and in the tile | landing check of 48bb79b |
-| Mutants | 85% of 30, 70% of 20 in control logic | top 29 of 30 and 17 of 20, tile 28 of 30 and 17 of 20 | Mutants, fourth run, f8780d6 |
+| Mutants | 85% of 30, 70% of 20 in control logic | top 29 of 30, and 15 of 20 in control logic with 3 equivalent and 2 surviving, on the draw of the RTL of a5c77ee with the retirement-table tests; tile 28 of 30 and 17 of 20 | mutant check of the bench after 03c7069; Mutants, fourth run, f8780d6 |
 
 ## Status
 
