@@ -26,6 +26,13 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+
+# Load the global routes first, because repair_timing marks each swapped cell's nets in the global
+# router and crashed (signal 11 in GRouteDbCbk::instItermsDirty) on a database read without them
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_global_routing_layer_adjustment M2-M3 0.3
+set_global_routing_layer_adjustment M4-M6 0.2
+global_route -start_incremental
 repair_timing -setup -setup_margin 0 -sequence vt_swap -skip_last_gasp -verbose
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 
@@ -42,6 +49,11 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco: undid $undone size changes"
+
+# Read the extracted wires again, since the resizer estimated the swapped cells' nets from the global routes
+foreach corner {SS FF} {
+    read_spef -corner $corner $eco_spef
+}
 report_stage 5_eco extracted
 
 # Stop if the swaps took the threshold mix past the limit
