@@ -27,7 +27,7 @@ TILE_CTS_INPUTS = $(TILE_BUILD)/3_place.odb $(TILE_COMMON) flow/cfu_tile/cts.tcl
 TILE_HOLD_INPUTS = $(TILE_BUILD)/4_1_cts.odb $(TILE_COMMON) flow/cfu_tile/cts_hold.tcl flow/cfu_tile/report.tcl
 TILE_GRT_INPUTS = $(TILE_BUILD)/4_cts.odb $(TILE_COMMON) flow/cfu_tile/grt.tcl flow/cfu_tile/report.tcl
 TILE_ROUTE_INPUTS = $(TILE_BUILD)/5_1_grt.odb flow/cfu_tile/setup.tcl flow/cfu_tile/route.tcl
-TILE_ECO_INPUTS = $(TILE_BUILD)/5_route.odb $(TILE_COMMON) flow/cfu_tile/eco.tcl flow/cfu_tile/report.tcl
+TILE_ECO_INPUTS = $(TILE_BUILD)/5_route.odb $(TILE_COMMON) flow/cfu_tile/eco.tcl flow/cfu_tile/eco_apply.tcl flow/cfu_tile/report.tcl
 TILE_FINAL_INPUTS = $(TILE_BUILD)/5_eco.odb $(TILE_COMMON) flow/cfu_tile/final.tcl flow/cfu_tile/report.tcl
 
 # Views come from the final stage unless another is named (3_place, 4_cts or 5_1_grt)
@@ -123,10 +123,12 @@ $(TILE_BUILD)/5_route.odb: $(TILE_BUILD)/digest/route.sha
 	mkdir -p $(TILE_BUILD)/logs
 	$(TILE_OPENROAD) flow/cfu_tile/route.tcl 2>&1 | tee $(TILE_BUILD)/logs/5_route.log; exit $${PIPESTATUS[0]}
 
-# Threshold swaps on the paths that fail on the extracted routes
+# Threshold swaps on the paths that fail on the extracted routes, chosen in one session and applied to
+# the routed database in another
 $(TILE_BUILD)/5_eco.odb: $(TILE_BUILD)/digest/eco.sha
 	mkdir -p $(TILE_BUILD)/logs
 	$(TILE_OPENROAD) flow/cfu_tile/eco.tcl 2>&1 | tee $(TILE_BUILD)/logs/5_eco.log; exit $${PIPESTATUS[0]}
+	$(TILE_OPENROAD) flow/cfu_tile/eco_apply.tcl 2>&1 | tee $(TILE_BUILD)/logs/5_eco_apply.log; exit $${PIPESTATUS[0]}
 
 # Final database, netlist and DEF, extraction for each corner, and the extracted timing report
 $(TILE_BUILD)/6_final.odb: $(TILE_BUILD)/digest/final.sha
@@ -138,7 +140,8 @@ $(TILE_BUILD)/6_final.def $(TILE_BUILD)/6_final.v $(foreach corner,SS TT FF,$(TI
 # Merge the DEF with the cell GDS. The technology file names its LEFs relative to the DEF's folder,
 # and if they are not found there KLayout drops the vias, with only a warning and a clean exit.
 # Stop on any warning, then, except the DEF's units (1,000 a micron against the reader's 4,000),
-# which KLayout scales. The reader also takes every LEF in the DEF's folder, where the tile's own
+# which KLayout scales, and its joining of wires whose end segments are shorter than half their
+# width, which it writes as one shape of the same outline. The reader also takes every LEF in the DEF's folder, where the tile's own
 # abstracts would define cfu_tile twice, so the DEF is streamed from a folder of its own.
 $(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/6_final.def
 	mkdir -p $(TILE_BUILD)/logs $(TILE_BUILD)/objects $(TILE_BUILD)/stream
@@ -150,7 +153,7 @@ $(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/6_final.def
 	klayout -zz -rd design_name=cfu_tile -rd in_def=$(TILE_BUILD)/stream/6_final.def -rd in_files="$(TILE_CELL_GDS)" \
 	    -rd seal_file="" -rd out_file=$(@:.gds=_partial.gds) -rd tech_file=$(TILE_BUILD)/objects/klayout.lyt -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TILE_BUILD)/logs/6_gds.log; exit $${PIPESTATUS[0]}
-	@if grep -i "warning\|error" $(TILE_BUILD)/logs/6_gds.log | grep -v "DEF UNITS does not match reader DBU"; then \
+	@if grep -i "warning\|error" $(TILE_BUILD)/logs/6_gds.log | grep -v "DEF UNITS does not match reader DBU\|Joining path"; then \
 	    echo "tile: the GDS merge warned, see $(TILE_BUILD)/logs/6_gds.log"; exit 1; fi
 	mv $(@:.gds=_partial.gds) $@
 
