@@ -530,6 +530,26 @@ The tile and top back-end runs used the RTL of bbec206 and the placed tile views
      - 17,233
      - not routed
      - 3,507.0 placed (22,588 cells)
+   * - Tile sign-off, seventh pass, threshold ECO
+     - f1f0ff8, RTL of df67b8e
+     - tile
+     - sign-off run (SIGNOFF FAIL)
+     - -29.2 (output), -1.4 (registers)
+     - -0.85 (output)
+     - -3.8 at FF
+     - none
+     - 1,853 router markers, 162 LVS shorts, 43 DRC markers in sampled windows
+     - 5,920.8 (47,112 cells)
+   * - Top back end to GDS, first pass
+     - f1f0ff8, RTL of a5c77ee, routed tile views
+     - top
+     - detailed route, stopped in its first pass (DRT-0255)
+     - -152.5 on global routes
+     - -6.40
+     - -55.0 over both corners
+     - 14,695
+     - 57,656 at 70% of the first pass
+     - 3,502.6 placed (22,685 cells)
 
 Records of the runs that decided something:
 
@@ -563,3 +583,5 @@ Records of the runs that decided something:
 - Tile back end, seventh pass
 - Top global route with retirement pins by bit
 - Top global route with the table's picks encoded
+- Tile sign-off, seventh pass
+- Top back end to GDS, first pass
