@@ -12,25 +12,17 @@ top level (`kanyemba_cfu`) fed from a fixed bump array.
 ![Placed top level on the three-channel plan, spine repeaters in green and channel repeaters in yellow (run B of Top global route on the three-channel plan)](doc/images/kanyemba_cfu_place.png)
 
 The design is **not signed off**.
-The tile's fourth pass has been through every stage to GDS and a sign-off run, in which its
-drop (0.518% on VDD against its 0.6% share), clocks, equivalence, crossings, bench, coverage
-and mutants pass (record Tile sign-off, fourth pass).
-It missed on setup (-252.8 ps at SS, the lookup behind the port budget), on the detailed
-route's own violations (DRC, LVS shorts and router rules) and on the slew of 29 scan-enable
-pins.
-Since then the tile registers every input next to its pins (RI), and in its seventh pass the
-worst tenth of the nets is routed first on the upper layers, which left -40.4 ps (TNS -1.09 ns)
-on the global routes against -190.3 ps without it, and a threshold ECO on the routed database
-took a trial on those parasitics to -11.5 ps (record Tile back end, seventh pass).
-That pass's detailed route, bounded at seven passes, ended with 1,896 router violations, and
-extracted without the ECO (which crashed in its first swap) it has -121.5 ps (TNS -9.02 ns) at
-SS and -3.5 ps hold at FF, worst again on the lookup (record Tile back end, seventh pass).
-The top's global route overflowed by 40,380, three quarters of it from nets of the south
-strip's own logic (record Top global route with retirement pins by bit).
-With the retirement-side table's write picks sent along the strip as six wires an entry and its
-registers held in the strip, it overflows by 17,233, of which the strip has 505 tracks; the rest
-is mostly M6 in the corridors, M6 over the tiles and the spine (record Top global route with the
-table's picks encoded).
+The tile has been through every stage to GDS and a sign-off run twice.
+In the latest, on its seventh pass with a threshold ECO on the routed database, drop (0.485% on
+VDD against its 0.6% share), clocks, equivalence, crossings, bench, coverage, mutants and
+gate-level simulation pass (record Tile sign-off, seventh pass).
+It stays open on setup (-29.2 ps on the level-network outputs, -1.4 ps on registers), hold at
+FF (-3.8 ps on 21 input registers), 66 slews over 320 ps, and the detailed route's own
+violations (1,853 router markers, 162 LVS shorts, 43 DRC markers in the sampled windows).
+The top's global route of the current RTL, timed against the routed tile's views, overflows by
+14,695 and has -152.5 ps of setup, and its detailed route stopped in its first pass on a pin that
+the router could not reach (DRT-0255), so the top has no GDS and no sign-off run yet (record Top
+back end to GDS, first pass).
 The RTL is frozen (see RTL freeze below).
 
 ## Targets and results
@@ -42,22 +34,22 @@ Placement figures have ideal clocks, and later ones propagated clocks.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, tile | 1.0 GHz, setup slack at least 0 | WNS -26.0 ps, TNS -2.04 ns, after placement; -17.3 ps in the landing check of 48bb79b, before the grid and stub changes | Tile back end, fourth pass, 38bccd0 |
-| Core clock, tile, later stages | 1.0 GHz | seventh pass: -52.6 ps after the clock tree, -40.4 ps (TNS -1.09 ns) on global routes, -11.5 ps (TNS -30.2 ps) after the threshold ECO on global-route parasitics (trial), -121.5 ps (TNS -9.02 ns) extracted after the detailed route without the ECO; the last sign-off run, fourth pass before RI: -252.8 ps at SS | Tile back end, seventh pass, 9457ba2 and 330f9d7; Tile sign-off, fourth pass, 2f6c9f6 |
+| Core clock, tile, later stages | 1.0 GHz | seventh pass: -52.6 ps after the clock tree, -40.4 ps on global routes, -121.5 ps extracted after the detailed route; with the threshold ECO, in the sign-off run, -1.4 ps on registers and -29.2 ps (TNS -0.85 ns) on the level-network outputs at SS | Tile back end, seventh pass, 9457ba2; Tile sign-off, seventh pass, f1f0ff8 |
 | Core clock, top | 1.0 GHz, setup slack at least 0 | WNS +0.7 ps, TNS 0, after placement, every timing class met; -57.8 ps on `fold_enable` into tile 7 in the landing check of 0f41fdf, before a fold-enable register stood in each gap | landing check of 48bb79b; Top placement with a fold-enable register in each gap |
-| Core clock, top, later stages | 1.0 GHz | three-channel plan: WNS -84.5 ps after placement, -153.2 ps after the clock tree, -254.4 ps (TNS -48.5 ns) on global routes that overflow by 167,802; the later global routes (overflow 40,380, then 17,233 in run C) were timed only against the tile's placement views, which leave out the tile's clock tree | Top global route on the three-channel plan, run B, f8562c7; Top global route with the table's picks encoded, run C, af00cbd |
-| Hold | at least 0 at SS and FF | tile +3.9 ps at FF in the sign-off run of the fourth pass; top -128.2 ps over both corners on the overflowing global routes of run B, and -57.0 ps in shift mode | Tile sign-off, fourth pass; Top global route on the three-channel plan, run B |
+| Core clock, top, later stages | 1.0 GHz | RTL of a5c77ee with the routed tile's views: +3.3 ps after placement, -50.7 ps after the clock tree, -152.5 ps (TNS -6.40 ns) on global routes that overflow by 14,695; no extracted timing, since the detailed route stopped | Top back end to GDS, first pass, f1f0ff8 |
+| Hold | at least 0 at SS and FF | tile -3.8 ps at FF in both modes in the sign-off run of the seventh pass; top -55.0 ps over both corners on the overflowing global routes, and -17.0 ps in shift mode | Tile sign-off, seventh pass; Top back end to GDS, first pass |
 | Latency, west input register to east output register | at most 8 cycles | 8 cycles (the tile's input register RI takes the plan's spare cycle) | bench run `test=workload`, landing check of df67b8e |
 | Throughput | one group a cycle | 1.000 group a cycle | same run |
 | `map_*` input delay | 400 ps | met, +95.3 ps worst over all input ports, after placement | landing check of 48bb79b |
 | `dsp_*` output delay | 450 ps | met, +81.1 ps worst over all output ports, after placement | same run |
 | `rob_*` input delay | 550 ps | met, within the input ports above | same run |
 | `csr_*` delays | 2.0 ns on `cfg_clk` | met, within the ports above | same run |
-| SLVT share | at most 35% of cells | tile 12.4% on the global routes of the seventh pass and 14.0% after the ECO trial, top 29.5% after placement in run C | Tile back end, seventh pass; Top global route with the table's picks encoded |
+| SLVT share | at most 35% of cells | tile 15.3% after the threshold ECO, top 28.0% after placement | Tile sign-off, seventh pass; Top back end to GDS, first pass |
 | Tile utilization | 52% | 52.0% at the floorplan, RTL of df67b8e | Tile back end, seventh pass, ffe7221 |
 | Top channels | at most 12 um | spine 11.976 um, shared gaps 11.808 um, middle channel 11.832 um | Top global route on the three-channel plan, run A |
 | Outline | about 1.6 times as wide as tall | 422.010 x 264.060 um, 1.60 | same run |
-| Static IR drop | at most 3% at 1.25 times peak power (0.6% in the tile and 1.8% in the top grid at peak power) | tile 0.518% on VDD and 0.496% on VSS at peak power (31.1 mW), fed at the M7 strap landings of the worst instance; top not measured | Tile sign-off, fourth pass, 2f6c9f6 |
-| Cells | about 26,000 a tile and 16,000 at the top, about 225,000 in all (ceilings 52,000 and 32,000) | tile 45,028 placed and 47,112 on global routes in the seventh pass; top 22,588 placed in run C; 382,812 placed in all | Tile back end, seventh pass; Top global route with the table's picks encoded |
+| Static IR drop | at most 3% at 1.25 times peak power (0.6% in the tile and 1.8% in the top grid at peak power) | tile 0.485% on VDD and 0.445% on VSS at peak power (32.24 mW), fed at the M7 strap landings of the worst instance; top not measured | Tile sign-off, seventh pass, f1f0ff8 |
+| Cells | about 26,000 a tile and 16,000 at the top, about 225,000 in all (ceilings 52,000 and 32,000) | tile 45,028 placed and 47,112 routed in the seventh pass; top 22,685 placed; 399,581 in all with the routed tiles | Tile back end, seventh pass; Top back end to GDS, first pass |
 | Coverage | 90% of lines and branches | 100% and 100% at the top and in the tile | landing check of 48bb79b |
 | Mutants | 85% of 30, 70% of 20 in control logic | top 29 of 30, and 15 of 20 in control logic with 3 equivalent and 2 surviving, on the draw of the RTL of a5c77ee with the retirement-table tests; tile 28 of 30 and 17 of 20 | mutant check of the bench after 03c7069; Mutants, fourth run, f8780d6 |
 
@@ -130,10 +122,15 @@ report keeps only a random sample.
 The bench has tests of every network lane and of table writes in the flush cycle; four mutants
 survive, each listed with the reason no test observes it.
 
-Not done yet: a finished detailed route of the tile's seventh pass and of the top, the top's
-global route without overflow (the south strip), the top's GDS, extraction and views, the drop
-of each instance, flat timing on final netlists, and a whole sign-off run at both levels
-(`make signoff`).
+The tile's threshold ECO now chooses its swaps in one session and applies them to the routed
+database in another, keeps the threshold of cells with under 15 ps of hold slack, and times the
+ports from the extracted tree; it took the routed tile from -121.5 to -30.6 ps (record Tile
+sign-off, seventh pass).
+
+Not done yet: a clean detailed route of the tile, the top's global route without overflow (M6
+in the corridors, the spine and the gaps), the top's detailed route, GDS, extraction and sign-off
+run, the drop of each instance, flat timing on final netlists, and one `make signoff` run from a
+clean checkout at both levels.
 
 ## RTL freeze
 
