@@ -121,7 +121,8 @@ coverage, bench, power, drop, gate-level simulation, exceptions, constraints, cl
 mutants pass.
 The router's violations and the LVS shorts are the detailed route's (1,896 at its end, record
 Tile back end, seventh pass), and the DRC markers sit at them.
-The slew misses were not analysed in this run.
+The worst slew is on ``net10906``, one BUFx6f (``place10906``) that drives the select pins of 35
+OA222 cells of a 33-bit pick; the other 65 pins were not analysed.
 
 What was not run
 ----------------
