@@ -161,8 +161,8 @@ there, so it would have met the same error.
 The pin is one of the tile's M6 stubs in the east corridor of ``u_tile_7`` (0.128 by 0.032 um at
 251.264, 251.240 um), between the top's M7 VSS strap at x = 250.352 um and VDD strap at
 252.336 um, and under the M8 VSS strap at y = 251.970 to 253.570 um.
-The pin's access point lies 0.14 um east of it, and why the worker found no path from there was
-not found in this run.
+The router's access point for it is on M7 at 251.536, 251.370 um, on the upper edge of the
+worker's box, and why the worker found no path from there was not found in this run.
 The violation counts (14,944 at 20%, 36,488 at 40%) show the corridor and spine overflow of the
 global route carried into the detailed route.
 
