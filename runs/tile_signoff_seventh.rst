@@ -124,6 +124,10 @@ Tile back end, seventh pass), and the DRC markers sit at them.
 The worst slew is on ``net10906``, one BUFx6f (``place10906``) that drives the select pins of 35
 OA222 cells of a 33-bit pick; the other 65 pins were not analysed.
 
+The project's SLVT check (``make check-vt-share``) passes on this database: 7,205 SLVT of 47,112
+standard cells (15.29%) in the tile and 6,354 of 22,685 (28.01%) in the top's placement of
+a5c77ee.
+
 What was not run
 ----------------
 
