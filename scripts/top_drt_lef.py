@@ -1,13 +1,17 @@
 #!/usr/bin/env python3
-# Tile abstract for the top's detailed router, with each M6 pin cut back so that no worker edge crosses it
+# Tile abstracts for the top's detailed router, one for each tile column, with each M6 pin cut back to one via landing
 #
 # The detailed router splits the die into workers of seven gcells and gives a pin to every worker that its
 # shape overlaps. Where a worker's edge cuts a pin so that the worker holds no M7 track of it, the worker
 # places an off-track access point at the middle of its sliver, at the worker's edge, and can find no path
 # to it: the first detailed route stopped so (DRT-0255 on u_tile_7/n3_in[34], whose pin reached 22 nm into
-# the worker east of it). Each M6 pin is therefore cut back to a stretch of itself that lies between two
-# gcell lines of every tile placement and holds an M7 track of both tile columns with a via's width either
-# side. The cut shape is part of the tile's own pin, so a route that lands on it lands on the pin.
+# the worker east of it). A pin longer than one landing also offers access points between the M7 tracks and
+# at its ends, where the via's M6 overhangs the pin, and M6 and M7 take only rectangles on their tracks, so
+# the second route left a non-rectangular landing or a cut-spacing fault at most trunk pins. Each M6 pin is
+# therefore cut back to exactly the M6 of one VIA67 on an M7 track of its column, clear of every gcell line.
+# The two columns see the tracks 8 nm apart, so each column gets its own abstract. A pin with no such landing
+# falls back to a stretch that holds a landing of both columns, and else stays whole. The cut shape is part of
+# the tile's own pin, so a route that lands on it lands on the pin.
 
 import re
 import sys
@@ -77,6 +81,23 @@ def pick_stretch(low, high, mappings, gcell_lines, tracks, phases, margin):
     return best
 
 
+def pick_landing(low, high, mapping, gcell_lines, tracks):
+    """One via landing on an M7 track of the mapping, inside [low, high] and clear of every gcell line."""
+    x_min, x_max, mirrored = mapping
+    origin, step = tracks
+    lines = [to_local(line, x_min, x_max, mirrored) for line in gcell_lines]
+    candidates = []
+    for global_x in range(origin + ((min(x_min, x_max) - origin) // step) * step, max(x_min, x_max) + step, step):
+        local = to_local(global_x, x_min, x_max, mirrored)
+        start, end = local - VIA_M6_HALF, local + VIA_M6_HALF
+        if start < low or end > high:
+            continue
+        if any(start - 1 <= line <= end + 1 for line in lines):
+            continue
+        candidates.append((abs(2 * local - low - high), start, end))
+    return min(candidates)[1:] if candidates else None
+
+
 def main():
     if len(sys.argv) != 5:
         sys.exit("usage: top_drt_lef.py TILE.lef PLACEMENTS.txt OUT.lef MACRO")
@@ -87,39 +108,59 @@ def main():
         text = handle.read()
     if "MACRO cfu_tile\n" not in text or "END cfu_tile\n" not in text:
         sys.exit("top_drt_lef: no MACRO cfu_tile in " + source)
-    text = text.replace("MACRO cfu_tile\n", "MACRO %s\n" % name).replace("END cfu_tile\n", "END %s\n" % name)
+    start = text.index("MACRO cfu_tile\n")
+    end = text.index("END cfu_tile\n") + len("END cfu_tile\n")
+    header, macro, footer = text[:start], text[start:end], text[end:]
 
-    # Keep clear of every gcell line, else of the lines of the worker offsets 0, -2 and -5 that the first three
-    # passes use, else of those of offset 0, always with a via's whole M6 landing inside the stretch for both tile
-    # columns. Stretches that held only the via's cut or its track (65 to 87 nm long) stopped the second detailed
-    # route on DRT-0255 at ten such pins in the west corridor, so a pin without a full landing stays whole.
+    # Fall back to a stretch clear of every gcell line, else of the lines of the worker offsets 0, -2 and -5 that
+    # the first three passes use, else of those of offset 0, always with a via's whole M6 landing inside the
+    # stretch. Stretches that held only the via's cut or its track (65 to 87 nm long)
+    # stopped the second detailed route on DRT-0255 at ten such pins in the west corridor, so a pin without a
+    # full landing stays whole.
     attempts = [("all gcell lines", None, VIA_M6_HALF), ("worker offsets 0, -2, -5", {0, 2, 5}, VIA_M6_HALF),
                 ("worker offset 0", {0}, VIA_M6_HALF)]
-    counts = {}
-    kept_whole = []
     pattern = re.compile(r"(  PIN (\S+)\n(?:(?!  END ).*\n)*?      LAYER M6 ;\n        RECT\s+)([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+)( ;)")
+    macros = []
+    map_lines = []
+    for index, mapping in enumerate(mappings):
+        macro_name = "%s_%d" % (name, index)
+        counts = {}
+        kept_whole = []
 
-    def clip(match):
-        x0, y0, x1, y1 = (round(float(value) * 1000) for value in match.group(3, 4, 5, 6))
-        for label, phases, margin in attempts:
-            stretch = pick_stretch(x0, x1, mappings, gcell_lines, tracks, phases, margin)
-            if stretch is not None:
-                key = "%s, %d nm margin" % (label, margin)
-                counts[key] = counts.get(key, 0) + 1
-                return "%s%.3f %.3f %.3f %.3f%s" % (match.group(1), stretch[0] / 1000, y0 / 1000,
-                                                    stretch[1] / 1000, y1 / 1000, match.group(7))
-        kept_whole.append(match.group(2))
-        return match.group(0)
+        def clip(match):
+            x0, y0, x1, y1 = (round(float(value) * 1000) for value in match.group(3, 4, 5, 6))
+            landing = pick_landing(x0, x1, mapping, gcell_lines, tracks)
+            if landing is not None:
+                counts["one landing"] = counts.get("one landing", 0) + 1
+                return "%s%.3f %.3f %.3f %.3f%s" % (match.group(1), landing[0] / 1000, y0 / 1000,
+                                                    landing[1] / 1000, y1 / 1000, match.group(7))
+            for label, phases, margin in attempts:
+                stretch = pick_stretch(x0, x1, [mapping], gcell_lines, tracks, phases, margin)
+                if stretch is not None:
+                    key = "a stretch clear of %s" % label
+                    counts[key] = counts.get(key, 0) + 1
+                    return "%s%.3f %.3f %.3f %.3f%s" % (match.group(1), stretch[0] / 1000, y0 / 1000,
+                                                        stretch[1] / 1000, y1 / 1000, match.group(7))
+            kept_whole.append(match.group(2))
+            return match.group(0)
 
-    text, pins = pattern.subn(clip, text)
-    if pins == 0:
-        sys.exit("top_drt_lef: no M6 pins found in " + source)
+        cut, pins = pattern.subn(clip, macro)
+        if pins == 0:
+            sys.exit("top_drt_lef: no M6 pins found in " + source)
+        cut = cut.replace("MACRO cfu_tile\n", "MACRO %s\n" % macro_name).replace("END cfu_tile\n", "END %s\n" % macro_name)
+        macros.append(cut)
+        for inst, x_min, x_max, mirrored in placements:
+            if (x_min, x_max, mirrored) == mapping:
+                map_lines.append("%s %s\n" % (inst, macro_name))
+        for key in sorted(counts):
+            print("top_drt_lef: %s: %d M6 pins cut to %s" % (macro_name, counts[key], key))
+        print("top_drt_lef: %s: %d of %d M6 pins kept whole, no stretch found%s" % (
+            macro_name, len(kept_whole), pins, (": " + " ".join(kept_whole[:10])) if kept_whole else ""))
+
     with open(target, "w") as handle:
-        handle.write(text)
-    for key in sorted(counts):
-        print("top_drt_lef: %d M6 pins clear of %s" % (counts[key], key))
-    print("top_drt_lef: %d of %d M6 pins kept whole, no stretch found%s" % (
-        len(kept_whole), pins, (": " + " ".join(kept_whole[:10])) if kept_whole else ""))
+        handle.write(header + "".join(macros) + footer)
+    with open(target + ".map", "w") as handle:
+        handle.writelines(map_lines)
 
 
 if __name__ == "__main__":

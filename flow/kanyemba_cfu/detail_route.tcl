@@ -47,8 +47,8 @@ if {$::env(TRUNK_GUIDES)} {
 }
 read_guides $guide_file
 
-# Route against an abstract of the tile whose M6 pins are cut back clear of the workers' edges, as
-# scripts/top_drt_lef.py explains, and put the tiles back on their own abstract after routing
+# Route against abstracts of the tile whose M6 pins are cut back to one via landing on an M7 track of each
+# column, as scripts/top_drt_lef.py explains, and put the tiles back on their own abstract after routing
 set placement_file $build_dir/reports/5_2_tile_placements.txt
 set handle [open $placement_file w]
 set tiles {}
@@ -72,10 +72,21 @@ if {[llength $tiles] != 8} {
 set drt_lef $build_dir/cfu_tile_drt.lef
 exec python3 [file join [file dirname [info script]] .. .. scripts top_drt_lef.py] $::env(TILE_LEF) $placement_file $drt_lef cfu_tile_drt >@ stdout
 read_lef $drt_lef
-set drt_master [[ord::get_db] findMaster cfu_tile_drt]
+set drt_libs {}
+set handle [open $drt_lef.map]
+foreach line [split [string trim [read $handle]] "\n"] {
+    lassign $line inst_name master_name
+    set drt_master [[ord::get_db] findMaster $master_name]
+    set inst [$block findInst $inst_name]
+    if {$drt_master eq "NULL" || $inst eq "NULL" || ![$inst swapMaster $drt_master]} {
+        error "detail_route: $inst_name does not take the routing abstract $master_name"
+    }
+    dict set drt_libs [[$drt_master getLib] getName] [$drt_master getLib]
+}
+close $handle
 foreach inst $tiles {
-    if {![$inst swapMaster $drt_master]} {
-        error "detail_route: [$inst getName] does not take the routing abstract"
+    if {![string match cfu_tile_drt_* [[$inst getMaster] getName]]} {
+        error "detail_route: [$inst getName] has no routing abstract"
     }
 }
 
@@ -103,6 +114,8 @@ foreach inst $tiles {
         error "detail_route: [$inst getName] does not return to its own abstract"
     }
 }
-odb::dbLib_destroy [$drt_master getLib]
+foreach lib [dict values $drt_libs] {
+    odb::dbLib_destroy $lib
+}
 write_db $build_dir/5_2_route.odb
 puts "detail_route: wrote $build_dir/5_2_route.odb"

@@ -59,10 +59,12 @@ LEF
     echo "m7_tracks 16 64"
 } > "$work/placements.txt"
 expect pass lef_good python3 scripts/top_drt_lef.py "$work/tile.lef" "$work/placements.txt" "$work/good.lef" cfu_tile_drt
-# The gcell line at 1710 nm cuts the plain placements' pin 14 nm from its west end, so the pin keeps the part east
-# of the line, which holds the plain placements' tracks at 1744 and 1808 nm and the mirrored ones' at 1760 nm
-expect pass lef_renamed grep -q "^MACRO cfu_tile_drt" "$work/good.lef"
-expect pass lef_cut grep -q "RECT  1.711 5.000 1.824 5.032 ;" "$work/good.lef"
+# Each column gets its own abstract, with the pin cut to the M6 of one VIA67 on that column's track: the plain
+# placements' track at 1744 nm (clear of the gcell line at 1710 nm) and the mirrored ones' at 1760 nm
+expect pass lef_renamed grep -q "^MACRO cfu_tile_drt_1" "$work/good.lef"
+expect pass lef_cut_plain grep -q "RECT  1.717 5.000 1.771 5.032 ;" "$work/good.lef"
+expect pass lef_cut_mirrored grep -q "RECT  1.733 5.000 1.787 5.032 ;" "$work/good.lef"
+expect pass lef_map grep -qx "t7 cfu_tile_drt_1" "$work/good.lef.map"
 { cat "$work/placements.txt"; echo "stray line"; } > "$work/stray.txt"
 expect fail lef_unparsed python3 scripts/top_drt_lef.py "$work/tile.lef" "$work/stray.txt" "$work/stray.lef" cfu_tile_drt
 grep -v "^inst t7" "$work/placements.txt" > "$work/seven.txt"
