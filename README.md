@@ -146,8 +146,20 @@ squares of 500 to 539 pins, under 20 below 360) and not the M5 straps, and the t
 replaces its 0.62 target density by 0.74 because of the cell padding (record Tile back end,
 eighth pass).
 
+Most of the markers over the corridors sat at the trunks' landings on the tile pins.
+A trunk pin is two M7 tracks long and only one track of each tile column lands a whole via on
+it, while pin access also offered points between the tracks and past the pin's ends, where the
+via leaves M6 that is not a rectangle.
+Each tile column now has its own routing abstract, with every M6 pin cut to one landing on that
+column's track, and the top's route ends its second pass with 31,000 violations (36,577 before),
+the markers over the corridors now falling from pass to pass (14,435 after the second, 19,094
+before) (record Top detailed route on one-landing pin abstracts).
+Padding the tile's many-pin cells at each legalization moved them little and left the first
+pass's violations where they were (45,564 against 44,814), so the crowding in the tile comes from
+the cells that its logic needs (record Tile back end, ninth pass).
+
 Not done yet: a clean detailed route of the tile, the top's global route without overflow (M6
-and M7 in the corridors, the spine and the gaps), a top detailed route past its first pass, repair on
+and M7 in the corridors, the spine and the gaps), a top detailed route past its second pass, repair on
 the routed top, the drop of each instance, flat timing on final netlists, and one `make signoff`
 run from a clean checkout at both levels.
 
