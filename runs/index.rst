@@ -590,6 +590,26 @@ The tile and top back-end runs used the RTL of bbec206 and the placed tile views
      - 15,908
      - 63,208 after pass 0, 36,577 after pass 1
      - 22,662 cells at placement
+   * - Tile back end, ninth pass: padding the many-pin cells, and resuming a route
+     - eb42ffe's flow with padding at each legalization (not kept), RTL of df67b8e
+     - tile
+     - detailed route, pass 0
+     - -25.9 on global routes
+     - -1.19
+     - 8.6 at FF
+     - none
+     - 45,564 after pass 0
+     - 47,383 cells
+   * - Top detailed route on one-landing pin abstracts
+     - af1d086, RTL of a5c77ee, tile views from the tile's global route
+     - top
+     - two detailed-route passes
+     - not extracted
+     - not extracted
+     - not extracted
+     - 15,908
+     - 57,745 after pass 0, 31,000 after pass 1
+     - 22,662 cells at placement
 
 Records of the runs that decided something:
 
@@ -629,3 +649,5 @@ Records of the runs that decided something:
 - Top global route rebuilt, with the M6 use over the tiles
 - Tile back end, eighth pass: rebuild and where the route's violations lie
 - Top detailed route on straight trunk guides
+- Tile back end, ninth pass: padding the many-pin cells, and resuming a route
+- Top detailed route on one-landing pin abstracts
