@@ -77,8 +77,8 @@ Three tries on the eighth pass's saved route, at 6 threads:
 
 - A marker-driven step with no markers first (which only moves the pass count past the initial
   route), then a rip-up-all step with pass 2's offset on the saved wires, then pass 3's
-  arguments: the rip-up-all step ran 75 minutes, beside the top's route and the landing check,
-  and at its end stopped the session::
+  arguments: the rip-up-all step ran for more than 72 minutes, beside the top's route and the
+  landing check, and at its end stopped the session::
 
       [ERROR DRT-1231] Pin u_map.g_entry\[26\].held_ge\[2\]$_SDFFE_PN0N_/SE does not have access point
 
