@@ -137,8 +137,17 @@ The non-rectangular shapes are 64 by 32 nm and 32 by 56 nm pieces with centres 1
 off the M7 grid, so some landings still leave the track, through the access points between
 tracks that pin access keeps adding; which rule makes the router take them was not found.
 
+Fewer access points
+-------------------
+
+A copy of ``detail_route.tcl`` outside the flow added ``-min_access_points 1`` to the detailed
+route, so that pin access stops at the first good point of a pin instead of adding points
+between the tracks, and ran the same two passes at 8 threads.
+It came out worse and was not kept: 58,890 violations after pass 0 and 32,548 after pass 1
+(31,000 without it), 15,490 markers over the corridors (14,435) and 1,880 non-rectangular M6
+(1,400).
+
 Not run
 -------
 
-Passes after the second, a pin-access setting that drops the points between tracks, the south
-strip's M2, and the stages after the detailed route.
+Passes after the second, the south strip's M2, and the stages after the detailed route.
