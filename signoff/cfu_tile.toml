@@ -21,7 +21,7 @@ sdc = ["constraints/cfu_tile_shift.sdc"]
 [[timing.port]]
 name = "grp_*"
 modes = ["func"]
-input_ns = [0.0, 0.35]
+input_ns = [0.0, 0.70]
 
 [[timing.port]]
 name = "slot_id*"
@@ -29,9 +29,19 @@ modes = ["func"]
 input_ns = [0.0, 0.1]
 
 [[timing.port]]
-name = "slot_*"
+name = "slot_imm*"
 modes = ["func"]
-input_ns = [0.0, 0.35]
+input_ns = [0.0, 0.70]
+
+[[timing.port]]
+name = "slot_branch"
+modes = ["func"]
+input_ns = [0.0, 0.70]
+
+[[timing.port]]
+name = "slot_trap"
+modes = ["func"]
+input_ns = [0.0, 0.70]
 
 [[timing.port]]
 name = "n*_in*"
@@ -41,22 +51,22 @@ input_ns = [0.0, 0.35]
 [[timing.port]]
 name = "restore_*"
 modes = ["func"]
-input_ns = [0.0, 0.45]
+input_ns = [0.0, 0.70]
 
 [[timing.port]]
 name = "flush"
 modes = ["func"]
-input_ns = [0.0, 0.30]
+input_ns = [0.0, 0.70]
 
 [[timing.port]]
 name = "fold_enable*"
 modes = ["func"]
-input_ns = [0.0, 0.30]
+input_ns = [0.0, 0.70]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.25]
+input_ns = [0.0, 0.70]
 
 [[timing.port]]
 name = "scan_enable"

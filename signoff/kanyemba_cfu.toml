@@ -63,10 +63,10 @@ from = ["u_csr_port.held_wdata", "u_csr_port.held_addr", "u_csr_port.held_write"
 reason = "the access is held stable in cfg_clk registers while the request is high, and the core side acts on it only after the request's synchronizer"
 
 [[crossing]]
-scheme = "other"
+scheme = "qualified"
 from = ["u_csr_port.read_data"]
 to = ["u_csr_port.csr_rdata"]
-reason = "read data is held stable in clk registers from before the acknowledge rises until the request falls, and the requester samples csr_rdata only after the acknowledge has crossed; no cfg_clk register takes it inside the block"
+reason = "read data is loaded on the clk edge at which the acknowledge rises and holds until the next access, which starts only after the acknowledge has fallen; csr_rdata takes it through the clock gate u_rdata_gate, whose enable rdata_load follows from the acknowledge synchronizer's output acknowledge_seen, so it loads two or more cfg_clk edges after the acknowledge rises"
 
 [[crossing]]
 scheme = "static"
