@@ -64,7 +64,7 @@ A bus that carries one field for each of the eight slots holds slot *s* in bits
    * - ``scan_out``
      - out
      - 19
-     - Scan chain outputs, numbered as ``scan_in``; low in functional mode
+     - Scan chain outputs, numbered as ``scan_in``. They follow the chains in every mode and are ignored in functional mode
 
 .. list-table:: Map stage, west edge (one group a cycle)
    :header-rows: 1
@@ -301,8 +301,8 @@ The registers are in the ``clk`` domain and are reached through the register por
      - none
      - Writes are ignored
 
-A read returns the register's value at the ``clk`` edge at which the core performs the
-access.
+A read returns the value that the register holds before the ``clk`` edge at which the
+core performs the access, so a counter read leaves out that edge's increment.
 A write returns zero on ``csr_rdata``.
 
 Each counter adds, at every ``clk`` edge, the count of slots that leave on ``dsp_*`` in
@@ -341,11 +341,13 @@ Recovery
 --------
 
 ``rob_recover`` is a one-cycle pulse that flushes the core's pipeline.
+When it is high in consecutive cycles, each cycle is a pulse, and the later one restarts
+the sequence.
 It is asserted for every flush: a mispredicted branch, a trap, an exception or an
 interrupt.
 In the cycle of the pulse, every retirement write of a micro-op older than the flush
-point has been presented in that cycle or earlier, and no micro-op younger than the
-flush point has presented, or will present, a retirement write.
+point has been presented in that cycle or earlier, and no micro-op that the flush
+removes presents a retirement write.
 The core takes interrupts and debug halts only at rename-group boundaries (see
 Integration rules).
 
@@ -399,7 +401,7 @@ late, in which case every edge below moves one later.
    * - ``rst_n`` falls in cycle *n*
      - The tiles' registers and the east output register are cleared at edge *n + 5*, the other registers at edge *n + 4*. Groups presented in cycle *n - 5* and earlier leave on ``dsp_*`` as usual; later groups never leave valid. ``dsp_valid``, ``dsp_folded`` and ``dsp_materialize`` are zero from cycle *n + 5*
    * - while in reset
-     - No ``map_*`` group and no ``rob_*`` write or pulse is taken, and no register access is performed
+     - No ``map_*`` group and no ``rob_*`` write or pulse is taken. From the edge that clears the registers until the release, no register access is performed
    * - ``rst_n`` rises in cycle *n*
      - The first group and the first ``rob_*`` inputs taken are those presented in cycle *n + 3*
    * - after reset
@@ -425,10 +427,12 @@ A write performed before the reset is then overwritten by the reset values.
    * - after reset
      - The handshake is idle on both sides. The core registers keep their values
 
-An access cut by a register-port reset is performed wholly or not at all.
-It is performed if the core had performed it before the reset reached the core side of
-the handshake, two to three ``clk`` edges after ``cfg_rst_n`` falls, and is otherwise
-dropped.
+An access whose ``csr_ack`` rises before the register-port reset acts has completed.
+Only an access without ``csr_ack`` by then is cut, and it is performed wholly or not at
+all.
+It is performed if the core performs it at or before the ``clk`` edge at which the reset
+reaches the core side of the handshake, the second or third after ``cfg_rst_n`` falls,
+and is otherwise dropped.
 No ``csr_ack`` is given for it, so software must read the register to learn the outcome.
 
 Both resets must be asserted together at power-up.

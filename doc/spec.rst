@@ -168,6 +168,7 @@ Each tile drives its own lane (33 bits, known and value) of N0 to N3, and every 
 receives all eight lanes of each.
 Lane *s* of N*k* holds slot *s*'s result once its level is at most *k*, and is unknown
 before.
+The lane of an invalid or squashed slot, and the value bits of an unknown lane, are free.
 
 During level *L* of group *G*, group *G - d* is in stage R*(L + d + 1)* and drives
 N*(L + d - 1)*.
@@ -194,7 +195,7 @@ from that capture register in the next cycle.
 Slot tile
 ---------
 
-``cfu_tile`` has one parameter, ``WINDOW_DEPTH`` (*D*), set by its default value,
+``cfu_tile`` has one parameter, ``WINDOW_DEPTH`` (*D*), set by its default value, 2,
 because a hardened block is instantiated without parameter overrides.
 It learns its slot number from tie pins.
 Every tile decodes the whole group, so that identical tiles need no slot-specific logic.
@@ -283,13 +284,18 @@ Each tile registers the entry in RI, loads it into R5, as its N3 lane, at edge
 *T + 6 + r*.
 The last row is in the table for the lookup in cycle *T + 9*, of the group presented in
 *T + 7*.
+A second pulse in cycle *T2*, from *T + 1* to *T + 4*, clears R5 at edge *T2 + 3*, the
+edge at which an entry of the first copy is loaded into R5.
+That entry's N3 lane is then free, because the second copy rewrites the row before any
+lookup reads the table.
 
 Resets inside the block
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``rst_n`` passes a two-flop synchronizer (``cfu_reset_sync``) and one distribution
-register for each destination (each tile and each strip), so that every register leaves
-reset on the same edge.
+register for each destination (each tile and each strip).
+The strips leave reset on one edge, and the tiles and the east output register one edge
+later, in step with the group.
 ``cfg_rst_n`` passes a two-flop synchronizer in the ``cfg_clk`` domain for the
 register-port side, and a second one in the ``clk`` domain for the core side of the
 handshake, which the core reset does not clear.
