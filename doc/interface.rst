@@ -265,7 +265,8 @@ A 64-bit result is representable when its bits 63 to 31 are all equal, and its v
 then bits 31 to 0.
 The word forms are always representable.
 The ``branch`` and ``trap`` flags do not affect folding.
-They only keep the materialize flag of an earlier slot (see Materialize flag).
+They only keep the materialize flag of an earlier slot, and ``branch`` also keeps the
+slot's own (Kanyemba-CFU block specification, Materialize flag).
 
 Registers
 ---------

@@ -396,7 +396,8 @@ module cfu_model #(
             if (!g[i].materialize) begin
                 continue;
             end
-            blocked = 1'b0;
+            // A branch keeps its flag, since its misprediction flushes the later overwrite
+            blocked = g[i].branch;
             /* verilator unroll_disable */
             for (int k = i + 1; k < 8; k++) begin
                 if (!g[k].valid) begin

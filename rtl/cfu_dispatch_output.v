@@ -87,7 +87,9 @@ module cfu_dispatch_output (
         cleared = 8'd0;
         for (i = 0; i < 8; i = i + 1) begin
             rd_i = slot_rd[5*i +: 5];
-            open_path = 1'b1;
+            // A folded branch or jump keeps its flag, because its misprediction flushes the
+            // later overwrite
+            open_path = ~(slot_valid[i] & slot_branch[i]);
             for (k = i + 1; k < 8; k = k + 1) begin
                 rd_k = slot_rd[5*k +: 5];
                 rs1_k = slot_rs1[5*k +: 5];

@@ -215,6 +215,13 @@ module kanyemba_cfu_tb;
     } uop_t;
 
     typedef struct packed {
+        bit [7:0]       valid;
+        bit [7:0]       folded;
+        bit [7:0]       materialize;
+        bit [7:0][31:0] value;
+    } outputs_t;
+
+    typedef struct packed {
         uop_t [7:0]        slots;
         bit                recover;
         bit                has_retire;
@@ -224,6 +231,8 @@ module kanyemba_cfu_tb;
         bit [7:0][31:0]    retire_value;
         bit [7:0]          expect_mask;
         bit [7:0]          expect_folded;
+        bit                check_outputs;
+        outputs_t          outputs;
         bit                drive_reset;
         bit                reset_level;
     } step_t;
@@ -291,6 +300,9 @@ module kanyemba_cfu_tb;
 
     // Expected fold outcomes of directed groups, by the cycle they were presented in
     bit [15:0] expect_by_cycle [int];
+
+    // Expected east outputs of directed groups, by the cycle they were presented in
+    outputs_t outputs_by_cycle [int];
 
     function automatic int enable_bit(bit [3:0] op_class);
         case (op_class)
@@ -646,6 +658,9 @@ module kanyemba_cfu_tb;
         if (st.expect_mask != 8'h00) begin
             expect_by_cycle[cycle] = {st.expect_mask, st.expect_folded};
         end
+        if (st.check_outputs) begin
+            outputs_by_cycle[cycle] = st.outputs;
+        end
     endtask
 
     // Present one group every cycle, from the queue or the current mode
@@ -786,6 +801,32 @@ module kanyemba_cfu_tb;
                                cycle - DSP_DELAY, dsp_folded, expected[7:0], expected[15:8]));
             end
             expect_by_cycle.delete(cycle - DSP_DELAY);
+        end
+
+        // Check the directed east outputs
+        if (outputs_by_cycle.exists(cycle - DSP_DELAY)) begin
+            outputs_t outputs;
+            outputs = outputs_by_cycle[cycle - DSP_DELAY];
+            if (dsp_valid !== outputs.valid) begin
+                fail($sformatf("directed group of cycle %0d: dsp_valid %b, expected %b", cycle - DSP_DELAY,
+                               dsp_valid, outputs.valid));
+            end
+            if (dsp_folded !== outputs.folded) begin
+                fail($sformatf("directed group of cycle %0d: dsp_folded %b, expected %b", cycle - DSP_DELAY,
+                               dsp_folded, outputs.folded));
+            end
+            if (dsp_materialize !== outputs.materialize) begin
+                fail($sformatf("directed group of cycle %0d: dsp_materialize %b, expected %b", cycle - DSP_DELAY,
+                               dsp_materialize, outputs.materialize));
+            end
+            /* verilator unroll_disable */
+            for (int s = 0; s < 8; s++) begin
+                if (dsp_value[32*s +: 32] !== outputs.value[s]) begin
+                    fail($sformatf("directed group of cycle %0d: slot %0d value %h, expected %h", cycle - DSP_DELAY,
+                                   s, dsp_value[32*s +: 32], outputs.value[s]));
+                end
+            end
+            outputs_by_cycle.delete(cycle - DSP_DELAY);
         end
     endtask
 
@@ -1268,6 +1309,7 @@ module kanyemba_cfu_tb;
         csr_read(4'd1, 32'd0, 1'b1);
         csr_read(4'd2, 32'd0, 1'b1);
         csr_read(4'd0, 32'hF, 1'b1);
+        test_branch_materialize();
 
         $display("cycle %0d: traffic for the counters", cycle);
         g_src_low = 1;
@@ -1338,6 +1380,72 @@ module kanyemba_cfu_tb;
         wait_cycles(12);
         csr_read(4'd1, exp_fold_count, 1'b1);
         csr_read(4'd2, exp_clear_count, 1'b1);
+    endtask
+
+    // Folded branches ahead of an overwrite, with the counters from reset
+    task automatic test_branch_materialize();
+        step_t st;
+
+        // Jump-and-link to x1, then an overwrite of x1
+        $display("cycle %0d: folded jump ahead of an overwrite", cycle);
+        st = empty_step();
+        st.slots[0] = uop(ADD, 5'd1, 5'd0, 1'b0, 5'd0, 1'b0, 32'h0000_1004);
+        st.slots[0].branch = 1'b1;
+        st.slots[1] = uop(ADD, 5'd1, 5'd0, 1'b0, 5'd0, 1'b0, 32'h0000_0077);
+        st.check_outputs = 1'b1;
+        st.outputs.valid = 8'h03;
+        st.outputs.folded = 8'h03;
+        st.outputs.materialize = 8'h03;
+        st.outputs.value[0] = 32'h0000_1004;
+        st.outputs.value[1] = 32'h0000_0077;
+        push(st);
+        push_empty(10);
+        wait_queue();
+        csr_read(4'd1, 32'd2, 1'b1);
+        csr_read(4'd2, 32'd0, 1'b1);
+
+        // Add an overwritten pair of x2 between the jump and the overwrite
+        $display("cycle %0d: folded jump with folded slots before the overwrite", cycle);
+        st = empty_step();
+        st.slots[0] = uop(ADD, 5'd1, 5'd0, 1'b0, 5'd0, 1'b0, 32'h0000_2008);
+        st.slots[0].branch = 1'b1;
+        st.slots[1] = uop(ADD, 5'd2, 5'd0, 1'b0, 5'd0, 1'b0, 32'h0000_0010);
+        st.slots[2] = uop(ADD, 5'd2, 5'd2, 1'b1, 5'd0, 1'b0, 32'h0000_0005);
+        st.slots[3] = uop(ADD, 5'd1, 5'd0, 1'b0, 5'd0, 1'b0, 32'h0000_0077);
+        st.check_outputs = 1'b1;
+        st.outputs.valid = 8'h0F;
+        st.outputs.folded = 8'h0F;
+        st.outputs.materialize = 8'h0D;
+        st.outputs.value[0] = 32'h0000_2008;
+        st.outputs.value[1] = 32'h0000_0010;
+        st.outputs.value[2] = 32'h0000_0015;
+        st.outputs.value[3] = 32'h0000_0077;
+        push(st);
+        push_empty(10);
+        wait_queue();
+        csr_read(4'd1, 32'd6, 1'b1);
+        csr_read(4'd2, 32'd1, 1'b1);
+
+        // A writer that may trap still loses its flag, because it never retires when it traps
+        $display("cycle %0d: folded writer that may trap ahead of an overwrite", cycle);
+        st = empty_step();
+        st.slots[0] = uop(ADD, 5'd1, 5'd0, 1'b0, 5'd0, 1'b0, 32'h0000_0300);
+        st.slots[0].trap = 1'b1;
+        st.slots[1] = uop(ADD, 5'd1, 5'd0, 1'b0, 5'd0, 1'b0, 32'h0000_0044);
+        st.check_outputs = 1'b1;
+        st.outputs.valid = 8'h03;
+        st.outputs.folded = 8'h03;
+        st.outputs.materialize = 8'h02;
+        st.outputs.value[0] = 32'h0000_0300;
+        st.outputs.value[1] = 32'h0000_0044;
+        push(st);
+        push_empty(10);
+        wait_queue();
+        csr_read(4'd1, 32'd8, 1'b1);
+        csr_read(4'd2, 32'd2, 1'b1);
+        if (outputs_by_cycle.size() != 0) begin
+            fail($sformatf("%0d directed groups never reached dsp_*", outputs_by_cycle.size()));
+        end
     endtask
 
     // Write at once, clear of the cfg_clk edges
