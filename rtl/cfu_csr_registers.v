@@ -7,8 +7,8 @@ module cfu_csr_registers (
     input  wire        access_write,
     input  wire [3:0]  access_addr,
     input  wire [31:0] access_wdata,
-    input  wire [3:0]  fold_events,
-    input  wire [3:0]  clear_events,
+    input  wire [7:0]  fold_events,
+    input  wire [7:0]  clear_events,
     output reg  [31:0] read_value,
     output wire [3:0]  fold_enable_low,
     output wire [3:0]  fold_enable_high
@@ -25,10 +25,23 @@ module cfu_csr_registers (
     reg  [3:0]  fold_enable_high_q;
     reg  [31:0] fold_count;
     reg  [31:0] clear_count;
+    reg  [3:0]  fold_total;
+    reg  [3:0]  clear_total;
+    integer     slot;
 
     wire write_fold_enable = access_valid & access_write & (access_addr == ADDR_FOLD_ENABLE);
     wire write_fold_count = access_valid & access_write & (access_addr == ADDR_FOLD_COUNT);
     wire write_clear_count = access_valid & access_write & (access_addr == ADDR_CLEAR_COUNT);
+
+    // Count the slots that folded and those whose flag was cleared
+    always @* begin
+        fold_total = 4'd0;
+        clear_total = 4'd0;
+        for (slot = 0; slot < 8; slot = slot + 1) begin
+            fold_total = fold_total + {3'd0, fold_events[slot]};
+            clear_total = clear_total + {3'd0, clear_events[slot]};
+        end
+    end
 
     // Update the counters
     always @(posedge clk) begin
@@ -39,12 +52,12 @@ module cfu_csr_registers (
             if (write_fold_count) begin
                 fold_count <= access_wdata;
             end else begin
-                fold_count <= fold_count + {28'd0, fold_events};
+                fold_count <= fold_count + {28'd0, fold_total};
             end
             if (write_clear_count) begin
                 clear_count <= access_wdata;
             end else begin
-                clear_count <= clear_count + {28'd0, clear_events};
+                clear_count <= clear_count + {28'd0, clear_total};
             end
         end
     end

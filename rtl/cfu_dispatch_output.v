@@ -31,8 +31,8 @@ module cfu_dispatch_output (
     output reg  [7:0]   dsp_folded,
     output reg  [255:0] dsp_value,
     output reg  [7:0]   dsp_materialize,
-    output reg  [3:0]   fold_events,
-    output reg  [3:0]   clear_events
+    output reg  [7:0]   fold_events,
+    output reg  [7:0]   clear_events
 );
 
     integer i;
@@ -47,8 +47,6 @@ module cfu_dispatch_output (
     reg  [7:0] cleared;
     reg  [7:0] materialize;
     reg  [7:0] clear_event;
-    reg  [3:0] fold_total;
-    reg  [3:0] clear_total;
     reg  [4:0] rd_i;
     reg  [4:0] rd_k;
     reg  [4:0] rs1_k;
@@ -104,16 +102,12 @@ module cfu_dispatch_output (
         end
     end
 
-    // Count the events
+    // Mark the events
+    // The counters add them up after R7, because the overwrite search already fills the cycle
+    // from a west tile's R6 across the die
     always @* begin
         materialize = folded & writer & ~cleared;
         clear_event = folded & writer & cleared;
-        fold_total = 4'd0;
-        clear_total = 4'd0;
-        for (i = 0; i < 8; i = i + 1) begin
-            fold_total = fold_total + {3'd0, folded[i]};
-            clear_total = clear_total + {3'd0, clear_event[i]};
-        end
     end
 
     // Load R7
@@ -131,8 +125,8 @@ module cfu_dispatch_output (
         dsp_imm <= slot_imm;
         dsp_folded <= folded;
         dsp_materialize <= materialize;
-        fold_events <= fold_total;
-        clear_events <= clear_total;
+        fold_events <= folded;
+        clear_events <= clear_event;
         dsp_value <= folded_value;
     end
 

@@ -107,8 +107,8 @@ module kanyemba_cfu (
     wire [7:0]   slot_trap;
     wire [255:0] slot_imm;
 
-    wire [3:0]   fold_events;
-    wire [3:0]   clear_events;
+    wire [7:0]   fold_events;
+    wire [7:0]   clear_events;
 
     wire         access_valid;
     wire         access_write;
