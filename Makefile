@@ -4,7 +4,7 @@ SHELL := /bin/bash
 export TMPDIR ?= /tmp
 THREADS ?= 8
 
-.PHONY: all test bench mutants model-test check-floorplan signoff signoff-tile signoff-top views clean
+.PHONY: all test bench mutants model-test check-floorplan signoff signoff-tile signoff-top views handoff clean
 
 all: views
 
@@ -54,6 +54,35 @@ model-test:
 -include flow/check.mk
 -include flow/signoff.mk
 -include flow/targets.mk
+
+# Hand-off views of both levels, built from their final databases and gathered in build/handoff
+HANDOFF := build/handoff
+TILE_HANDOFF := build/cfu_tile/6_final.gds build/cfu_tile/cfu_tile.lef \
+    $(foreach corner,SS TT FF,build/cfu_tile/views/cfu_tile_$(corner).lib build/cfu_tile/6_final_$(corner).spef) \
+    build/cfu_tile/6_final.v constraints/cfu_tile_func.sdc constraints/cfu_tile_shift.sdc
+TOP_HANDOFF := build/kanyemba_cfu/6_final.gds build/kanyemba_cfu/6_final.def build/kanyemba_cfu/views/kanyemba_cfu.lef \
+    $(foreach corner,SS TT FF,build/kanyemba_cfu/views/kanyemba_cfu_$(corner).lib) build/kanyemba_cfu/6_final.spef \
+    build/kanyemba_cfu/6_final.v constraints/kanyemba_cfu_func.sdc constraints/kanyemba_cfu_shift.sdc
+
+views:
+	$(MAKE) tile-final TILE_THREADS=$(THREADS)
+	$(MAKE) top-final top-gds top-views TOP_THREADS=$(THREADS)
+	$(MAKE) handoff
+
+# Gather the views that exist, and fail on any that does not
+handoff:
+	@rm -rf $(HANDOFF)
+	@missing=0; \
+	for level in cfu_tile kanyemba_cfu; do \
+	    mkdir -p $(HANDOFF)/$$level; \
+	    if [ $$level = cfu_tile ]; then files="$(TILE_HANDOFF)"; else files="$(TOP_HANDOFF)"; fi; \
+	    for file in $$files; do \
+	        if [ -f $$file ]; then cp $$file $(HANDOFF)/$$level/; else echo "views: $$file is missing"; missing=1; fi; \
+	    done; \
+	done; \
+	if [ $$missing -ne 0 ]; then echo "views: FAILED, inputs missing"; exit 1; fi
+	@echo "views: hand-off views of both levels in $(HANDOFF)"
+	@ls -l $(HANDOFF)/*
 
 # Run the top's flow in a make of its own, because its rules export their settings and a
 # value taken before the tile is built would reach every later step

@@ -86,7 +86,7 @@ TOP_COMMON := $(call top_stamp,$(TOP_FLOW)/load.tcl $(TOP_SDC)) $(TOP_SETTINGS)
 TOP_CORNERS := $(call top_stamp,$(TOP_FLOW)/corners.tcl)
 
 .PHONY: top-synth top-floorplan top-pins top-taps top-pdn top-place top-timing top-tracks top-picture top-clean top-force
-.PHONY: top-cts top-global-route top-route top-final top-gds top-route-image top-timing-cts top-timing-global-route top-timing-final
+.PHONY: top-cts top-global-route top-route top-final top-gds top-views top-route-image top-timing-cts top-timing-global-route top-timing-final
 
 # Refresh a stamp only when its file's content changes
 $(TOP_STAMPS)/%.md5: top-force
@@ -260,6 +260,19 @@ top-route-image: $(TOP_BUILD)/kanyemba_cfu_route.png
 
 top-final: $(TOP_BUILD)/6_final.odb
 top-gds: $(TOP_BUILD)/6_final.gds
+
+# Timing views of the final layout, one corner a session, and the abstract from the slow one
+TOP_VIEW_CORNERS := SS TT FF
+$(TOP_BUILD)/views/kanyemba_cfu_FF.lib: $(TOP_BUILD)/6_final.odb $(call top_stamp,$(TOP_FLOW)/views.tcl) $(TOP_COMMON)
+	@for corner in $(TOP_VIEW_CORNERS); do \
+	    tile_view=$(TOP_ROOT)/build/cfu_tile/views/cfu_tile_$$corner.lib; \
+	    test -f $$tile_view || { echo "top-views: no tile view $$tile_view"; exit 1; }; \
+	    cd $(TOP_BUILD) && VIEW_CORNER=$$corner VIEW_TILE_LIB=$$tile_view $(TOP_OPENROAD) -log logs/views_$$corner.log \
+	        $(TOP_FLOW)/views.tcl > /dev/null || { tail -20 logs/views_$$corner.log; rm -f $@; exit 1; }; \
+	    grep "^views:" logs/views_$$corner.log; \
+	done
+
+top-views: $(TOP_BUILD)/views/kanyemba_cfu_FF.lib
 
 # Timing by path class after the tree, on the global routes and extracted from the final layout
 $(TOP_BUILD)/reports/timing_classes_%.txt: $(TOP_BUILD)/reports/timing_stage_%.done ;
