@@ -166,7 +166,7 @@ run from a clean checkout at both levels.
 ## RTL freeze
 
 The RTL was frozen at commit 48bb79b.
-Four changes followed, each with the report line that asked for it:
+Six changes followed, each with the report line or failing case that asked for it:
 
 | Commit | Change | Reason |
 |---|---|---|
@@ -174,8 +174,10 @@ Four changes followed, each with the report line that asked for it:
 | df67b8e | the slot number is registered in RI too | -48.2 ps after the clock tree on paths from the slot number's tie cells |
 | add3b9a | the retirement-side table sends each entry's write pick along the south strip as six wires (the slot within a half, and the half) and each bit decodes it, with each of four bit groups gating its own entry clocks | in the top's global route of ffe7221 up to 655 strip nets crossed a cut at x = 170 to 220 um against about 490 tracks, 279 of them the table's eight selects and gated clock for each entry |
 | a5c77ee | each bit group of the retirement-side table counts the recovery copy's rows itself | one row register drove the 264 row selects through a chain of eight buffers, and restore paths missed by 143.6 ps at the top's placement |
+| 7a6c2cb | a folded branch or jump keeps its materialize flag | a jump-and-link that folds and is overwritten later in its group left with the flag cleared, so on a misprediction, which flushes the overwrite, its result was never written (bench case in the `counters` run) |
+| b243416 | R7 holds each slot's fold and clear event bits, and the counters add them up after it | with the change above, the path from a west tile's R6 through the overwrite search and the event count into R7 read -170.7 ps at the top's placement (+10.3 ps before it) |
 
-The RTL of a5c77ee is the current frozen RTL. The first two changes kept the outline below, and the last two touch only the top.
+The RTL of b243416 is the current frozen RTL. The first two changes kept the outline below, and the last four touch only the top.
 The tile netlist of 48bb79b had 5,205.0 um2 of cells with scan flops, and at the specification's
 52% tile utilization and 1.6 aspect it gave the outline below (derivation in
 `flow/cfu_tile/outline.md`).
@@ -213,6 +215,8 @@ commit.
 | `make top-cts top-global-route top-route top-final top-gds` | The same stages at the top |
 | `make check-vt-share flat-timing instance-drop` | The SLVT share, flat timing across the tiles, and the drop in each instance |
 | `make scan-sim four-state` | The scan shift through every chain, and the four-state simulation |
+| `make` or `make views` | Both levels to their final databases, then their hand-off views (GDS, DEF of the top, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC) gathered in `build/handoff` |
+| `make handoff` | Gathers the hand-off views alone, and fails on any that is missing |
 | `make signoff` | Both levels from a clean checkout to GDS, the sign-off command on each level, and the project's own checks |
 
 The project needs OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys, Verilator, Icarus
