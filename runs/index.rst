@@ -610,6 +610,36 @@ The tile and top back-end runs used the RTL of bbec206 and the placed tile views
      - 15,908
      - 57,745 after pass 0, 31,000 after pass 1
      - 22,662 cells at placement
+   * - Both levels rebuilt for the folded-branch flag, top placement on 7a6c2cb
+     - 7a6c2cb, tile views from the tile's global route
+     - top
+     - placement
+     - -170.7
+     - -0.74
+     - -7.9
+     - not routed
+     - not routed
+     - 22,552 cells, 3,502.0 um2
+   * - Both levels rebuilt for the folded-branch flag, tile
+     - b243416
+     - tile
+     - sign-off run, route bounded at pass 2
+     - -31.5 extracted, after the threshold ECO
+     - -1.11
+     - 6.2 at FF
+     - none
+     - 24,890 after pass 2; 24,360 router markers in the sign-off run
+     - 47,340 cells, 5,939.4 um2
+   * - Both levels rebuilt for the folded-branch flag, top
+     - b243416, final tile views
+     - top
+     - sign-off run, route bounded at pass 1
+     - -196.3 extracted
+     - about -12
+     - -70.8 at FF
+     - 17,974
+     - 60,860 after pass 0, 34,553 after pass 1; 45,667 router markers in the sign-off run
+     - 22,692 cells at placement, 3,509.7 um2
 
 Records of the runs that decided something:
 
@@ -651,3 +681,4 @@ Records of the runs that decided something:
 - Top detailed route on straight trunk guides
 - Tile back end, ninth pass: padding the many-pin cells, and resuming a route
 - Top detailed route on one-landing pin abstracts
+- Both levels rebuilt for the folded-branch flag

@@ -146,8 +146,9 @@ nothing for the grid until the route is clean.
 The slews over the limit are on the corridor lanes into the tiles, whose trunks the first pass
 left with detours.
 
-The routed top, eight tile abstracts and their channels (``doc/images/kanyemba_cfu_route.png``,
-made by ``make top-route-image``).
+The routed top, eight tile abstracts and their channels, was drawn by ``make top-route-image``
+into ``doc/images/kanyemba_cfu_route.png``, which showed this run until the rebuild for the
+folded-branch flag replaced it.
 
 What was not run
 ----------------

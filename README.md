@@ -9,23 +9,27 @@ groups, and passes the whole group to dispatch with no stall.
 It is built in ASAP7 at 1.0 GHz as eight identical hardened slot tiles (`cfu_tile`) under a
 top level (`kanyemba_cfu`) fed from a fixed bump array.
 
-![Placed top level on the three-channel plan, spine repeaters in green and channel repeaters in yellow (run B of Top global route on the three-channel plan)](doc/images/kanyemba_cfu_place.png)
+![Routed top level, eight tile abstracts with the level-network trunks on M7 over the spine and the corridors (record Both levels rebuilt for the folded-branch flag)](doc/images/kanyemba_cfu_route.png)
 
 The design is **not signed off**.
-The tile has been through every stage to GDS and a sign-off run twice.
-In the latest, on its seventh pass with a threshold ECO on the routed database, drop (0.485% on
-VDD against its 0.6% share), clocks, equivalence, crossings, bench, coverage, mutants and
-gate-level simulation pass (record Tile sign-off, seventh pass).
-It stays open on setup (-29.2 ps on the level-network outputs, -1.4 ps on registers), hold at
-FF (-3.8 ps on 21 input registers), 66 slews over 320 ps, and the detailed route's own
-violations (1,853 router markers, 162 LVS shorts, 43 DRC markers in the sampled windows).
-The top's global route of the current RTL, timed against the routed tile's views, overflows by
-14,695 (record Top back end to GDS, first pass).
-Its detailed route, bounded at its first pass, ended with 77,962 violations, and the top then
-went through its final stage, GDS and one sign-off run, which failed with 19 checks passing:
-setup -178.4 ps and hold -68.0 ps extracted, 58,229 route violations, 787 LVS shorts with VDD
-shorted to VSS, and no drop figure while the supplies short (record Top back end to GDS and
-sign-off, first run).
+The tile has been through every stage to GDS and a sign-off run three times.
+Its best route is the seventh pass's, with a threshold ECO on the routed database: drop (0.485%
+on VDD against its 0.6% share), clocks, equivalence, crossings, bench, coverage, mutants and
+gate-level simulation pass (record Tile sign-off, seventh pass), and it stays open on setup
+(-29.2 ps on the level-network outputs, -1.4 ps on registers), hold at FF (-3.8 ps), 66 slews
+over 320 ps, and the detailed route's own violations (1,853 router markers, 162 LVS shorts, 43
+DRC markers in the sampled windows).
+Both levels were then rebuilt for the current RTL, with the tile's detailed route bounded at its
+third pass and the top's at its second (record Both levels rebuilt for the folded-branch flag).
+The tile's run there is SIGNOFF OPEN with 22 checks passing and hold met, and open on setup
+(-31.5 ps), slews and its route's 24,360 markers.
+The top's global route, timed against the tile's final views, overflows by 17,974, and its
+detailed route ended with 34,553 violations.
+Its sign-off run passes 21 checks and stays open on setup (-196.3 ps) and hold (-70.8 ps),
+port-register skew, slews on the corridor lanes, the route's 45,667 markers and 6,622 shorts,
+and drop, which reads no figure while the route shorts VDD to VSS.
+The LVS check did not reach a result there: each time it grew to the machine's 47 GB and was
+stopped by the kernel.
 The RTL is frozen (see RTL freeze below).
 
 ## Targets and results
@@ -39,8 +43,8 @@ Placement figures have ideal clocks, and later ones propagated clocks.
 | Core clock, tile | 1.0 GHz, setup slack at least 0 | WNS -26.0 ps, TNS -2.04 ns, after placement; -17.3 ps in the landing check of 48bb79b, before the grid and stub changes | Tile back end, fourth pass, 38bccd0 |
 | Core clock, tile, later stages | 1.0 GHz | seventh pass: -52.6 ps after the clock tree, -40.4 ps on global routes, -121.5 ps extracted after the detailed route; with the threshold ECO, in the sign-off run, -1.4 ps on registers and -29.2 ps (TNS -0.85 ns) on the level-network outputs at SS | Tile back end, seventh pass, 9457ba2; Tile sign-off, seventh pass, f1f0ff8 |
 | Core clock, top | 1.0 GHz, setup slack at least 0 | WNS +0.7 ps, TNS 0, after placement, every timing class met; -57.8 ps on `fold_enable` into tile 7 in the landing check of 0f41fdf, before a fold-enable register stood in each gap | landing check of 48bb79b; Top placement with a fold-enable register in each gap |
-| Core clock, top, later stages | 1.0 GHz | RTL of a5c77ee with the routed tile's views: +3.3 ps after placement, -50.7 ps after the clock tree, -152.5 ps (TNS -6.40 ns) on global routes that overflow by 14,695; -178.4 ps (TNS -24.92 ns) extracted in the sign-off run on the first detailed-route pass | Top back end to GDS, first pass, f1f0ff8; Top back end to GDS and sign-off, first run, 978cd9a |
-| Hold | at least 0 at SS and FF | tile -3.8 ps at FF in both modes in the sign-off run of the seventh pass; top -68.0 ps at FF extracted, and -60.0 ps in shift mode at SS, in the sign-off run | Tile sign-off, seventh pass; Top back end to GDS and sign-off, first run |
+| Core clock, top, later stages | 1.0 GHz | RTL of b243416 with the final tile views: -46.2 ps after placement, -127.9 ps (TNS -3.04 ns) on global routes that overflow by 17,974; -196.3 ps at SS extracted in the sign-off run on the second detailed-route pass; flat across both levels on their final netlists -168.8 ps (TNS -8.28 ns), tile-to-tile paths met | Both levels rebuilt for the folded-branch flag, b243416 |
+| Hold | at least 0 at SS and FF | tile +6.2 ps at FF in the rebuild (-3.8 ps on the seventh pass); top -70.8 ps at FF extracted and -83.0 ps in shift mode at SS; flat -70.8 ps at FF | Both levels rebuilt for the folded-branch flag; Tile sign-off, seventh pass |
 | Latency, west input register to east output register | at most 8 cycles | 8 cycles (the tile's input register RI takes the plan's spare cycle) | bench run `test=workload`, landing check of df67b8e |
 | Throughput | one group a cycle | 1.000 group a cycle | same run |
 | `map_*` input delay | 400 ps | met, +95.3 ps worst over all input ports, after placement | landing check of 48bb79b |
@@ -51,10 +55,10 @@ Placement figures have ideal clocks, and later ones propagated clocks.
 | Tile utilization | 52% | 52.0% at the floorplan, RTL of df67b8e | Tile back end, seventh pass, ffe7221 |
 | Top channels | at most 12 um | spine 11.976 um, shared gaps 11.808 um, middle channel 11.832 um | Top global route on the three-channel plan, run A |
 | Outline | about 1.6 times as wide as tall | 422.010 x 264.060 um, 1.60 | same run |
-| Static IR drop | at most 3% at 1.25 times peak power (0.6% in the tile and 1.8% in the top grid at peak power) | tile 0.485% on VDD and 0.445% on VSS at peak power (32.24 mW), fed at the M7 strap landings of the worst instance; top not measured, since the first-pass route shorts VDD to VSS | Tile sign-off, seventh pass, f1f0ff8 |
-| Cells | about 26,000 a tile and 16,000 at the top, about 225,000 in all (ceilings 52,000 and 32,000) | tile 45,028 placed and 47,112 routed in the seventh pass; top 22,685 placed; 399,581 in all with the routed tiles | Tile back end, seventh pass; Top back end to GDS, first pass |
+| Static IR drop | at most 3% at 1.25 times peak power (0.6% in the tile and 1.8% in the top grid at peak power) | tile 0.485% on VDD and 0.445% on VSS at peak power (32.24 mW) on the seventh pass, 0.506% at 32.30 mW in the rebuild, fed at the M7 strap landings of the worst instance; top not measured, since its routes short VDD to VSS | Tile sign-off, seventh pass, f1f0ff8; Both levels rebuilt for the folded-branch flag |
+| Cells | about 26,000 a tile and 16,000 at the top, about 225,000 in all (ceilings 52,000 and 32,000) | tile 47,340 placed and routed; top 22,692 placed and 27,832 in the final layout besides fill and taps; 406,552 in all | Both levels rebuilt for the folded-branch flag |
 | Coverage | 90% of lines and branches | 100% and 100% at the top and in the tile | landing check of 48bb79b |
-| Mutants | 85% of 30, 70% of 20 in control logic | top 29 of 30, and 15 of 20 in control logic with 3 equivalent and 2 surviving, on the draw of the RTL of a5c77ee with the retirement-table tests; tile 28 of 30 and 17 of 20 | mutant check of the bench after 03c7069; Mutants, fourth run, f8780d6 |
+| Mutants | 85% of 30, 70% of 20 in control logic | top 29 of 30, and 18 of 20 in control logic, on the draw of the RTL of b243416 (survivors 11, 94 and 109, each in `signoff/pending`); tile 28 of 30 and 17 of 20 | mutant check of b243416 and the tile's sign-off run, Both levels rebuilt for the folded-branch flag |
 
 ## Status
 
@@ -158,9 +162,17 @@ Padding the tile's many-pin cells at each legalization moved them little and lef
 pass's violations where they were (45,564 against 44,814), so the crowding in the tile comes from
 the cells that its logic needs (record Tile back end, ninth pass).
 
+A folded branch or jump now keeps its materialize flag, and the fold and clear events are
+added up after R7, because the flag change left the path from a west tile's R6 through the
+overwrite search and the event count at -170.7 ps on the top's placement (record Both levels
+rebuilt for the folded-branch flag).
+Flat timing has now run on the final netlists and parasitics of both levels: every path between
+tiles meets, and the misses are in the strips (-168.8 ps of setup, -70.8 ps of hold).
+`make` builds both levels and gathers their hand-off views in `build/handoff`.
+
 Not done yet: a clean detailed route of the tile, the top's global route without overflow (M6
 and M7 in the corridors, the spine and the gaps), a top detailed route past its second pass, repair on
-the routed top, the drop of each instance, flat timing on final netlists, and one `make signoff`
+the routed top, the top's LVS and drop, the drop of each instance, and one `make signoff`
 run from a clean checkout at both levels.
 
 ## RTL freeze
