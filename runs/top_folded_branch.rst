@@ -231,3 +231,13 @@ parasitics of both levels' sign-off runs (13 minutes for both modes, 11 GB):
 
 The level networks between the tiles meet in both directions, so what fails flat is in the
 strips and at their edges, as at the top alone.
+
+Other checks on the final layouts
+---------------------------------
+
+- ``make check-vt-share``: SLVT 15.15% in the tile (7,173 of 47,340 cells) and 23.79% at the top
+  (6,621 of 27,832), 15.74% over the whole block; passes.
+- ``make scan-sim SCAN_THREADS=3``: the shift through all 19 chains of the final netlists
+  (3,551 scan flops a tile, 2,926 at the top) passes.
+- The drop of each instance was not run, since the top's drop has no figure while its routes
+  short VDD to VSS.

@@ -51,7 +51,7 @@ Placement figures have ideal clocks, and later ones propagated clocks.
 | `dsp_*` output delay | 450 ps | met, +81.1 ps worst over all output ports, after placement | same run |
 | `rob_*` input delay | 550 ps | met, within the input ports above | same run |
 | `csr_*` delays | 2.0 ns on `cfg_clk` | met, within the ports above | same run |
-| SLVT share | at most 35% of cells | tile 15.3% after the threshold ECO, top 28.0% after placement | Tile sign-off, seventh pass; Top back end to GDS, first pass |
+| SLVT share | at most 35% of cells | tile 15.2% after the threshold ECO, top 23.8% in the final layout, 15.7% over the whole block (`make check-vt-share`) | Both levels rebuilt for the folded-branch flag |
 | Tile utilization | 52% | 52.0% at the floorplan, RTL of df67b8e | Tile back end, seventh pass, ffe7221 |
 | Top channels | at most 12 um | spine 11.976 um, shared gaps 11.808 um, middle channel 11.832 um | Top global route on the three-channel plan, run A |
 | Outline | about 1.6 times as wide as tall | 422.010 x 264.060 um, 1.60 | same run |
