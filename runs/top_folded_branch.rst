@@ -203,6 +203,12 @@ The rest ran one group at a time, each into a folder of its own
    * - mutants
      - not in this run; the mutant check of the same RTL passes, 29 of 30 and 18 of 20 in
        control logic
+   * - drc (run alone, 33 minutes)
+     - 40,524 markers in 26 failing rules on 233 of the die's 1,161 windows, 33,965 of them V6
+       spacing (``V6.S.1-2-3``), then M4 spacing 1,799 and M6 bends 938; the V6 markers were
+       not analysed
+   * - levels, goals, faults, record
+     - not run, since they need the whole run
 
 Flat timing
 -----------

@@ -25,11 +25,13 @@ The tile's run there is SIGNOFF OPEN with 22 checks passing and hold met, and op
 (-31.5 ps), slews and its route's 24,360 markers.
 The top's global route, timed against the tile's final views, overflows by 17,974, and its
 detailed route ended with 34,553 violations.
-Its sign-off run passes 21 checks and stays open on setup (-196.3 ps) and hold (-70.8 ps),
+Its sign-off run, stopped by the kernel for memory, with most of the remaining groups then run
+one at a time, passes 19 checks and stays open on setup (-196.3 ps) and hold (-70.8 ps),
 port-register skew, slews on the corridor lanes, the route's 45,667 markers and 6,622 shorts,
-and drop, which reads no figure while the route shorts VDD to VSS.
-The LVS check did not reach a result there: each time it grew to the machine's 47 GB and was
-stopped by the kernel.
+40,524 DRC markers in the sampled windows (33,965 of them V6 spacing), and drop, which reads no
+figure while the route shorts VDD to VSS.
+The LVS check did not reach a result there: each time it ran out of the machine's 47 GB of
+memory and was stopped by the kernel.
 The RTL is frozen (see RTL freeze below).
 
 ## Targets and results
