@@ -111,9 +111,9 @@ Materialize flag
 ~~~~~~~~~~~~~~~~
 
 A folded slot *i* that writes register *r* leaves with ``dsp_materialize`` set.
-The flag is cleared only when slot *i* is not a branch, a later slot *j* of the same
-group writes *r*, and no slot *k* with *i < k <= j* is a branch, may trap, or reads *r*
-without being folded.
+The flag is cleared when, and only when, slot *i* is not a branch, a later slot *j* of
+the same group writes *r*, and no slot *k* with *i < k <= j* is a branch, may trap, or
+reads *r* without being folded.
 Only valid slots count as *j* or *k*.
 ``dsp_materialize`` is zero for a slot that did not fold or that writes no register.
 
