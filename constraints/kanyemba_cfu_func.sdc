@@ -62,10 +62,10 @@ for {set bit 0} {$bit < 18} {incr bit} {
     lappend core_scan_inputs [get_ports "scan_in\[$bit\]"]
     lappend core_scan_outputs [get_ports "scan_out\[$bit\]"]
 }
-set_input_delay {*}$core_edge -max 400 $core_scan_inputs
-set_input_delay {*}$core_edge -min 0 $core_scan_inputs
-set_output_delay {*}$core_edge -max 450 $core_scan_outputs
-set_output_delay {*}$core_edge -min 0 $core_scan_outputs
+# No tester drives the scan ports in functional mode, so they take no share of the cycle and the bound below
+# is left to the wires
+set_input_delay {*}$core_edge 0 $core_scan_inputs
+set_output_delay {*}$core_edge 0 $core_scan_outputs
 
 # Scan ports on the register-port chain
 set port_scan_input [get_ports {scan_in[18]}]
