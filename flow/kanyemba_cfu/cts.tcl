@@ -155,6 +155,85 @@ proc tile_arrival {corner} {
     return [expr {$total / $count}]
 }
 
+# Mean arrival at one corner of the register clock pins on each leaf net of clk, and their count
+proc leaf_arrivals {corner} {
+    set times {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || ![dict exists $corners $corner]} continue
+        dict lappend times [[$iterm getNet] getName] [sta::time_sta_ui [dict get $corners $corner]]
+    }
+    set leaves {}
+    dict for {name values} $times {
+        dict set leaves $name [list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [llength $values]]
+    }
+    return $leaves
+}
+
+proc leaf_range {leaves} {
+    set means {}
+    foreach entry [dict values $leaves] {
+        lappend means [lindex $entry 0]
+    }
+    return [list [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+}
+
+# Delay the early leaves of clk towards the late ones
+# The builder leaves the strips' leaves about 100 ps apart, the latest in the south strip behind a long-wire buffer.
+# Port registers must stay within 50 ps of the mean, and the early ones pulled hold buffers into every input port,
+# so an early leaf buffer gets delay buffers in front of its input until it is within one step of a target 30 ps
+# under the latest leaf, at both corners.
+estimate_parasitics -placement
+set balance_buffers 0
+set targets {}
+foreach corner {slow fast} step {15.0 9.0} {
+    lassign [leaf_range [leaf_arrivals $corner]] earliest latest
+    dict set targets $corner [list [expr {$latest - 30.0 * $step / 15.0}] $step]
+    puts [format "cts: clk leaves from %.1f to %.1f ps at the %s corner before balancing" $earliest $latest $corner]
+}
+for {set round 0} {$round < 12} {incr round} {
+    set slow_leaves [leaf_arrivals slow]
+    set fast_leaves [leaf_arrivals fast]
+    set added 0
+    dict for {name entry} $slow_leaves {
+        lassign $entry slow_mean registers
+        lassign [dict get $targets slow] slow_target slow_step
+        lassign [dict get $targets fast] fast_target fast_step
+        if {$slow_mean >= $slow_target - $slow_step} continue
+        if {![dict exists $fast_leaves $name] || [lindex [dict get $fast_leaves $name] 0] >= $fast_target - $fast_step} continue
+
+        # Only a net that clocks registers alone, besides the builder's dummy loads, is a leaf, since delay in front of
+        # any other net reaches later leaves too
+        set driver ""
+        set loads 0
+        foreach iterm [[$block findNet $name] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {![string match clkload* [[$iterm getInst] getName]]} {
+                incr loads
+            }
+        }
+        if {$loads != $registers || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+
+        # Insert the delay buffer between the leaf buffer and its parent net
+        set input [$driver findITerm A]
+        set parent [$input getNet]
+        set step_net [add_clock_net clk_balance_net_$balance_buffers]
+        $input disconnect
+        $input connect $step_net
+        lassign [$driver getLocation] x y
+        add_clock_buffer clk_balance_$balance_buffers $::env(TILE_CLOCK_DELAY_BUFFER) $x $y $parent $step_net
+        incr balance_buffers
+        incr added
+    }
+    estimate_parasitics -placement
+    if {$added == 0} break
+}
+foreach corner {slow fast} {
+    lassign [leaf_range [leaf_arrivals $corner]] earliest latest
+    puts [format "cts: clk leaves from %.1f to %.1f ps at the %s corner after %d delay buffers" $earliest $latest $corner $balance_buffers]
+}
+
 # Pad the register tree at its root while the tile registers, at the tile pin plus the insertion delay, come after the mean of
 # the top's registers at the slow corner
 # The routed tile's own tree takes about 290 ps, more than the top's register tree, and even the shortest branch up the
@@ -254,8 +333,8 @@ report_worst_slack -min -digits 1
 
 # Repair setup at the slow corner, then hold at the fast corner
 repair_timing -setup -setup_margin 0 -repair_tns $::env(REPAIR_TNS_PCT) -max_passes $::env(REPAIR_PASSES)
-# Repair hold within a tenth of the cells in buffers, and report what is left rather than stop
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 10} message]} {
+# Repair hold within a fifth of the cells in buffers, and report what is left rather than stop
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20} message]} {
     puts "cts: hold repair stopped: $message"
 }
 detailed_placement -max_displacement {120 60}
@@ -279,7 +358,7 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
     incr cells
-    if {[string match clkbuf* [$inst getName]] || [string match clk_tile_* [$inst getName]] || [string match clk_register_* [$inst getName]] || [string match delaybuf* [$inst getName]]} {
+    if {[string match clkbuf* [$inst getName]] || [string match clk_tile_* [$inst getName]] || [string match clk_register_* [$inst getName]] || [string match clk_balance_* [$inst getName]] || [string match delaybuf* [$inst getName]]} {
         incr clock_buffers
     }
 }
