@@ -640,6 +640,26 @@ The tile and top back-end runs used the RTL of bbec206 and the placed tile views
      - 17,974
      - 60,860 after pass 0, 34,553 after pass 1; 45,667 router markers in the sign-off run
      - 22,692 cells at placement, 3,509.7 um2
+   * - Top rerun with spaced grid vias, static scan bounds and balanced clock leaves
+     - 8006be4, RTL of b243416, final tile views of the rebuild
+     - top
+     - sign-off checks in groups, route bounded at pass 2
+     - -222.3 extracted
+     - -12.99
+     - -33.8 at FF, -77.2 in shift mode
+     - 18,299
+     - 62,451, 36,470 and 36,467 after passes 0 to 2; 46,861 router markers in the sign-off run; 7,308 DRC markers on the sampled windows
+     - 29,080 cells in the final layout, 4,082.8 um2
+   * - Tile back end, tenth pass
+     - b243416 (flow of 8006be4)
+     - tile
+     - sign-off run, route bounded at pass 4
+     - -31.5 extracted, after the threshold ECO
+     - -1.17
+     - 6.0 at FF
+     - none
+     - 5,090 after pass 4; 4,946 router markers and 233 DRC markers in the sign-off run
+     - 47,340 cells
 
 Records of the runs that decided something:
 
@@ -682,3 +702,5 @@ Records of the runs that decided something:
 - Tile back end, ninth pass: padding the many-pin cells, and resuming a route
 - Top detailed route on one-landing pin abstracts
 - Both levels rebuilt for the folded-branch flag
+- Top rerun with spaced grid vias, static scan bounds and balanced clock leaves
+- Tile back end, tenth pass: the rebuild's route to pass 4
