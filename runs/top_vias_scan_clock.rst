@@ -125,6 +125,12 @@ The worst setup path is now a corridor lane, where a split buffer drives 111.7 f
     u_tile_6/n0_in[107] (cfu_tile)             0.4456    1.1040 v
     library setup time                        -0.3549    0.8817
 
+Read from the final DEF by a short script outside the flow, that lane's net
+(``corridor_split_8_net``) is 390 um of wire, 262 um of it the M7 trunk over the west column
+and 63 um of M3, with one ``BUFx6f`` split buffer driving it and the four west tile pins.
+One stronger or repeated driver on each column trunk is the next change for these lanes; it was
+not tried here.
+
 The balance held at placement estimates but not on the routed clock: the retirement-table
 inputs are again the latest port registers at TT and FF (``retire_value[241]`` 74 ps after the
 mean at FF), so the port-skew check still fails.
