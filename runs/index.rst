@@ -660,6 +660,26 @@ The tile and top back-end runs used the RTL of bbec206 and the placed tile views
      - none
      - 5,090 after pass 4; 4,946 router markers and 233 DRC markers in the sign-off run
      - 47,340 cells
+   * - Tile output registers moved up the clock tree
+     - b243416 (flow of 9a45b36), this session's tile after the tree
+     - tile
+     - clock tree, a script outside the flow
+     - -60.5 (output -31.9), against -43.8 (output -9.3)
+     - -6.87, against -4.86
+     - -25.2 at FF, against +6.8
+     - not routed
+     - not routed
+     - unchanged
+   * - Top corridor lanes split for each row pair
+     - b243416 (flow of 9a45b36 with two split buffers a lane), global-route tile views of this session
+     - top
+     - global route
+     - -91.8, against -132.5 with one buffer a lane
+     - -1.98, against -1.81
+     - -50.7 at FF, against -50.5
+     - 69,331, against 18,962
+     - not routed
+     - 30,286 cells after the tree, against 29,772
 
 Records of the runs that decided something:
 
@@ -704,3 +724,5 @@ Records of the runs that decided something:
 - Both levels rebuilt for the folded-branch flag
 - Top rerun with spaced grid vias, static scan bounds and balanced clock leaves
 - Tile back end, tenth pass: the rebuild's route to pass 4
+- Tile output registers moved up the clock tree
+- Top corridor lanes split for each row pair
