@@ -29,7 +29,13 @@ if {$stage eq "place"} {
     switch -- $stage {
         cts { estimate_parasitics -placement }
         global_route { estimate_parasitics -global_routing }
-        final { extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules }
+        final {
+            # Read the final stage's SPEF for each corner, because timing straight after an extraction in the
+            # session read far better than the same SPEF read back
+            foreach corner {slow fast} {
+                read_spef -corner $corner [file rootname $database].spef
+            }
+        }
     }
     set hold_corner fast
 }

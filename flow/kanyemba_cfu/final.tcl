@@ -75,6 +75,12 @@ read_constraints
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
+
+# Time both corners from the written SPEF. Timed straight after the extraction, the session read +45.7 ps
+# of setup on a route where the same SPEF, read for each corner, gives -253.9 ps on a corridor lane.
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/6_final.spef
+}
 report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap fanout} -format full_clock_expanded > $build_dir/reports/6_final_setup.txt
 report_checks -path_delay min -scenes fast -group_path_count 3 -format full_clock_expanded > $build_dir/reports/6_final_hold.txt
 report_clock_skew -setup -scenes slow -digits 1
