@@ -680,6 +680,26 @@ The tile and top back-end runs used the RTL of bbec206 and the placed tile views
      - 69,331, against 18,962
      - not routed
      - 30,286 cells after the tree, against 29,772
+   * - Both levels rebuilt, top routed to pass 3
+     - b243416 (flow of 9a45b36)
+     - tile
+     - sign-off run, route bounded at pass 4
+     - -30.1 extracted, after the threshold ECO
+     - -0.90 on the outputs
+     - 6.9 at FF
+     - none
+     - 6,492 after pass 4; 6,365 router markers and 344 DRC markers in the sign-off run
+     - 47,261 cells
+   * - Both levels rebuilt, top routed to pass 3
+     - b243416 (flow of 9a45b36, final-stage timing of 57005e4)
+     - top
+     - sign-off checks in groups, route bounded at pass 3
+     - -258.1 extracted
+     - -20.79
+     - -40.3 at FF, -72.1 in shift mode
+     - 18,962
+     - 65,495, 38,167, 36,864 and 26,132 after passes 0 to 3; 36,816 router markers in the sign-off run; 3,323 DRC markers on the sampled windows
+     - 29,793 cells in the final layout, 4,136.3 um2
 
 Records of the runs that decided something:
 
@@ -726,3 +746,4 @@ Records of the runs that decided something:
 - Tile back end, tenth pass: the rebuild's route to pass 4
 - Tile output registers moved up the clock tree
 - Top corridor lanes split for each row pair
+- Both levels rebuilt, top routed to pass 3

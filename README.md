@@ -9,7 +9,7 @@ groups, and passes the whole group to dispatch with no stall.
 It is built in ASAP7 at 1.0 GHz as eight identical hardened slot tiles (`cfu_tile`) under a
 top level (`kanyemba_cfu`) fed from a fixed bump array.
 
-![Routed top level, eight tile abstracts with the level-network trunks on M7 over the spine and the corridors (record Top rerun with spaced grid vias, static scan bounds and balanced clock leaves)](doc/images/kanyemba_cfu_route.png)
+![Routed top level, eight tile abstracts with the level-network trunks on M7 over the spine and the corridors (record Both levels rebuilt, top routed to pass 3)](doc/images/kanyemba_cfu_route.png)
 
 The design is **not signed off**.
 The tile has been through every stage to GDS and a sign-off run four times.
@@ -19,18 +19,17 @@ gate-level simulation pass (record Tile sign-off, seventh pass), and it stays op
 (-29.2 ps on the level-network outputs, -1.4 ps on registers), hold at FF (-3.8 ps), 66 slews
 over 320 ps, and the detailed route's own violations (1,853 router markers, 162 LVS shorts, 43
 DRC markers in the sampled windows).
-The current RTL's tile, routed to its fifth pass, gives SIGNOFF OPEN with 22 checks passing and
-hold met, and stays open on output setup (-31.5 ps), 73 slews and its route's 4,946 markers, 217
-LVS shorts and 233 DRC markers (record Tile back end, tenth pass).
-The top was laid out again with spaced grid vias, static scan-port bounds and balanced clock
-leaves, and routed to its third pass (record Top rerun with spaced grid vias, static scan bounds
-and balanced clock leaves).
-Its global route overflows by 18,299, and its sign-off checks, run in groups to stay within
-memory, pass 19 and stay open on setup (-222.3 ps on a corridor lane), hold (-33.8 ps at FF and
--77.2 ps in shift mode), port-register skew, slews on the corridor lanes, the route's 46,861
-markers and 8,287 shorts, 7,308 DRC markers in the sampled windows, and drop, which reads no
+The current RTL's tile, rebuilt on this machine and routed to its fifth pass, gives SIGNOFF
+OPEN with 22 checks passing and hold met, and stays open on output setup (-30.1 ps), 58 slews
+and its route's 6,365 markers, 221 LVS shorts and 344 DRC markers (record Both levels rebuilt,
+top routed to pass 3).
+The top was rebuilt with it, and its detailed route ran passes 0 to 3.
+Its global route overflows by 18,962, and its sign-off checks, run in groups to stay within
+memory, pass 20 and stay open on setup (-258.1 ps on a corridor lane), hold (-40.3 ps at FF and
+-72.1 ps in shift mode), port-register skew, slews on the corridor lanes, the route's 36,816
+markers and 6,687 shorts, 3,323 DRC markers in the sampled windows, and drop, which reads no
 figure while the route shorts VDD to VSS.
-LVS was not run on it, since on the previous route it ran out of the machine's 47 GB of memory.
+LVS was not run on it, since on earlier routes it ran out of the machine's 47 GB of memory.
 The RTL is frozen (see RTL freeze below).
 
 ## Targets and results
@@ -44,20 +43,20 @@ Placement figures have ideal clocks, and later ones propagated clocks.
 | Core clock, tile | 1.0 GHz, setup slack at least 0 | WNS -26.0 ps, TNS -2.04 ns, after placement; -17.3 ps in the landing check of 48bb79b, before the grid and stub changes | Tile back end, fourth pass, 38bccd0 |
 | Core clock, tile, later stages | 1.0 GHz | seventh pass: -52.6 ps after the clock tree, -40.4 ps on global routes, -121.5 ps extracted after the detailed route; with the threshold ECO, in the sign-off run, -1.4 ps on registers and -29.2 ps (TNS -0.85 ns) on the level-network outputs at SS | Tile back end, seventh pass, 9457ba2; Tile sign-off, seventh pass, f1f0ff8 |
 | Core clock, top | 1.0 GHz, setup slack at least 0 | WNS +0.7 ps, TNS 0, after placement, every timing class met; -57.8 ps on `fold_enable` into tile 7 in the landing check of 0f41fdf, before a fold-enable register stood in each gap | landing check of 48bb79b; Top placement with a fold-enable register in each gap |
-| Core clock, top, later stages | 1.0 GHz | RTL of b243416 with the final tile views of the rebuild: -46.2 ps after placement, -126.5 ps (TNS -2.31 ns) on global routes that overflow by 18,299; -222.3 ps at SS extracted in the sign-off checks on the third detailed-route pass, on a corridor lane; flat across both levels on the previous route's final netlists -168.8 ps (TNS -8.28 ns), tile-to-tile paths met | Top rerun with spaced grid vias, static scan bounds and balanced clock leaves, 8006be4; Both levels rebuilt for the folded-branch flag, b243416 |
-| Hold | at least 0 at SS and FF | tile +6.0 ps at FF on the route to pass 4 (-3.8 ps on the seventh pass); top -33.8 ps at FF extracted and -77.2 ps in shift mode at SS; flat -70.8 ps at FF on the previous route | Tile back end, tenth pass; Top rerun with spaced grid vias, static scan bounds and balanced clock leaves; Both levels rebuilt for the folded-branch flag |
+| Core clock, top, later stages | 1.0 GHz | RTL of b243416 with the tile's global-route views: -132.5 ps (TNS -1.81 ns) on global routes that overflow by 18,962; -258.1 ps at SS extracted in the sign-off checks on the route to pass 3, on a corridor lane, with the final tile views; flat across both levels on the final netlists -231.1 ps (TNS -18.28 ns) on a restore path, tile-to-tile paths met (+102.1 ps) | Both levels rebuilt, top routed to pass 3, 57005e4 |
+| Hold | at least 0 at SS and FF | tile +6.9 ps at FF on the route to pass 4 (-3.8 ps on the seventh pass); top -40.3 ps at FF extracted and -72.1 ps in shift mode at SS; flat -114.1 ps at FF, tiles to the east strip | Both levels rebuilt, top routed to pass 3 |
 | Latency, west input register to east output register | at most 8 cycles | 8 cycles (the tile's input register RI takes the plan's spare cycle) | bench run `test=workload`, landing check of df67b8e |
 | Throughput | one group a cycle | 1.000 group a cycle | same run |
 | `map_*` input delay | 400 ps | met, +95.3 ps worst over all input ports, after placement | landing check of 48bb79b |
 | `dsp_*` output delay | 450 ps | met, +81.1 ps worst over all output ports, after placement | same run |
 | `rob_*` input delay | 550 ps | met, within the input ports above | same run |
 | `csr_*` delays | 2.0 ns on `cfg_clk` | met, within the ports above | same run |
-| SLVT share | at most 35% of cells | tile 15.2% after the threshold ECO of the rebuild, top 22.8% in the final layout of the rerun, 15.7% over the whole block (`make check-vt-share`) | Both levels rebuilt for the folded-branch flag; Top rerun with spaced grid vias, static scan bounds and balanced clock leaves |
+| SLVT share | at most 35% of cells | tile 16.25% after the threshold ECO, top 21.95% in the final layout, 16.67% over the whole block (`make check-vt-share`) | Both levels rebuilt, top routed to pass 3 |
 | Tile utilization | 52% | 52.0% at the floorplan, RTL of df67b8e | Tile back end, seventh pass, ffe7221 |
 | Top channels | at most 12 um | spine 11.976 um, shared gaps 11.808 um, middle channel 11.832 um | Top global route on the three-channel plan, run A |
 | Outline | about 1.6 times as wide as tall | 422.010 x 264.060 um, 1.60 | same run |
-| Static IR drop | at most 3% at 1.25 times peak power (0.6% in the tile and 1.8% in the top grid at peak power) | tile 0.485% on VDD and 0.445% on VSS at peak power (32.24 mW) on the seventh pass, 0.506% at 32.30 mW in the rebuild, fed at the M7 strap landings of the worst instance; top not measured, since its routes short VDD to VSS | Tile sign-off, seventh pass, f1f0ff8; Both levels rebuilt for the folded-branch flag |
-| Cells | about 26,000 a tile and 16,000 at the top, about 225,000 in all (ceilings 52,000 and 32,000) | tile 47,340 placed and routed; top 22,692 placed and 29,080 in the final layout besides fill and taps, 5,158 of them hold buffers; 407,800 in all | Top rerun with spaced grid vias, static scan bounds and balanced clock leaves |
+| Static IR drop | at most 3% at 1.25 times peak power (0.6% in the tile and 1.8% in the top grid at peak power) | tile 0.485% on VDD and 0.445% on VSS at peak power (32.24 mW) on the seventh pass, 0.527% at 32.59 mW on this machine's rebuild, fed at the M7 strap landings of the worst instance; top not measured, since its routes short VDD to VSS | Tile sign-off, seventh pass, f1f0ff8; Both levels rebuilt, top routed to pass 3 |
+| Cells | about 26,000 a tile and 16,000 at the top, about 225,000 in all (ceilings 52,000 and 32,000) | tile 47,261 placed and routed; top 29,793 in the final layout besides fill and taps; 407,881 in all | Both levels rebuilt, top routed to pass 3 |
 | Coverage | 90% of lines and branches | 100% and 100% at the top and in the tile | landing check of 48bb79b |
 | Mutants | 85% of 30, 70% of 20 in control logic | top 29 of 30, and 18 of 20 in control logic, on the draw of the RTL of b243416 (survivors 11, 94 and 109, each in `signoff/pending`); tile 28 of 30 and 17 of 20 | mutant check of b243416 and the tile's sign-off run, Both levels rebuilt for the folded-branch flag |
 
@@ -179,9 +178,19 @@ and balanced clock leaves).
 On the routed top, hold at FF is halved to -33.8 ps, but the corridor lanes now set the worst
 setup (-222.3 ps) and the port-register skew is back above its limit.
 
+On a new machine both levels were rebuilt, and the top's route ran to pass 3, which took its
+violations from 36,864 to 26,132 where passes 1 and 2 had stalled, and its DRC markers in the
+sampled windows from 7,308 to 3,323 (record Both levels rebuilt, top routed to pass 3).
+The top's final stage now times from the SPEF that it writes, because straight after its
+extraction it had read +45.7 ps of setup where the same SPEF gives -253.9 ps.
+Two tries were not kept: one split buffer for each row pair on the corridor lanes, which made the
+lanes no faster and took the global route's overflow from 18,962 to 69,331 (record Top corridor
+lanes split for each row pair), and the tile's output registers moved one level up its clock
+tree, which clocked them later (record Tile output registers moved up the clock tree).
+
 Not done yet: a clean detailed route of the tile and an early clock on its level-network output
 registers, the top's global route without overflow (M6 and M7 in the corridors, the spine and
-the gaps), a top detailed route past its third pass, repair on the routed top, a port-register
+the gaps), a top detailed route past its fourth pass, repair on the routed top, a port-register
 skew that holds after routing, the top's LVS and drop, the drop of each instance, and one `make signoff`
 run from a clean checkout at both levels.
 
