@@ -22,7 +22,8 @@ How it ran
 - ``signoff run signoff/kanyemba_cfu.toml`` with every check but mutants, DRC, LVS, levels,
   faults and record, at 4 threads (13 minutes), then DRC alone at 4 threads (about 50
   minutes).
-  LVS was not run, since it ran out of memory on earlier top routes.
+  LVS then ran alone at 2 threads (7 minutes) under a watch that would have stopped it below
+  4 GB of free memory, since it ran out of memory on earlier top routes.
 - ``make flat-timing`` on the netlists and parasitics of both sign-off runs, ``make
   check-vt-share`` and ``make scan-sim``.
 
@@ -168,11 +169,19 @@ Flat timing across both levels reads -231.1 ps of setup at SS on a restore path
 (``u_retire_table.g_group[2]`` copy row into ``u_tile_4``) and -114.1 ps of hold at FF from
 ``u_tile_3/out_imm[30]`` into the east strip.
 Every tile-to-tile path meets in the flat timing (+102.1 ps setup and +24.0 ps hold at worst),
-although the top's own run, which times each tile by its Liberty view, fails on the corridor
-lanes.
-The tile's view gives ``n0_in[107]`` a fixed setup time at SS (306.2 ps rising, 347.3 ps
-falling), whatever the slew at the pin, while the flat paths through the same pins meet.
-The difference was not traced further.
+but those figures are not to be trusted.
+Timed flat through ``u_tile_6/n0_in[107]`` (a short ``sta`` script outside the flow, at SS
+alone), the lane of the sign-off report arrives with a 14.5 ps slew and meets by 348.7 ps::
+
+    corridor_split_8/Y (BUFx6f_ASAP7_75t_L)   96.2 fF  slew 35.9   32.4   527.5 v
+    u_tile_6/input198/Y (BUFx2_ASAP7_75t_L)             slew 14.5   32.1   559.5 v
+
+The top's SPEF gives that net 96.2 fF and 6,809 ohm, and the top's own run times its far pin at a
+1.30 ns slew.
+In the flat design the net's loads sit behind the tile's hierarchical pins, and these figures
+show the timer keeping the net's capacitance but not its resistance.
+Flat timing through the tiles' pins is therefore optimistic by the wire delay of every top net
+that ends at a tile pin, and its tile-to-tile figures stand only as a lower bound of the delay.
 
 ``make check-vt-share`` passes: 16.25% SLVT in the tile, 21.95% at the top, 16.67% over the
 whole block.
@@ -181,7 +190,9 @@ whole block.
 Not run or not passed
 ---------------------
 
-- LVS at the top, for the memory reason above.
+- LVS at the top ran after the other checks, alone at 2 threads, and finished this time in 394 s
+  with a peak of 14.5 GB used on the machine: 6 of 7 items pass, and it finds 283 shorts, VDD to
+  VSS among them, the route's own.
 - Mutants at the top, since the RTL did not change and the landing check of 9a45b36 ran them.
 - Levels, faults and record at the top, which need a whole run.
 - The drop per instance, since the top's drop has no figure while its route shorts VDD to VSS.

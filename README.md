@@ -29,7 +29,7 @@ memory, pass 20 and stay open on setup (-258.1 ps on a corridor lane), hold (-40
 -72.1 ps in shift mode), port-register skew, slews on the corridor lanes, the route's 36,816
 markers and 6,687 shorts, 3,323 DRC markers in the sampled windows, and drop, which reads no
 figure while the route shorts VDD to VSS.
-LVS was not run on it, since on earlier routes it ran out of the machine's 47 GB of memory.
+LVS, run alone, finished within 15 GB and finds 283 shorts, VDD to VSS among them.
 The RTL is frozen (see RTL freeze below).
 
 ## Targets and results
@@ -43,7 +43,7 @@ Placement figures have ideal clocks, and later ones propagated clocks.
 | Core clock, tile | 1.0 GHz, setup slack at least 0 | WNS -26.0 ps, TNS -2.04 ns, after placement; -17.3 ps in the landing check of 48bb79b, before the grid and stub changes | Tile back end, fourth pass, 38bccd0 |
 | Core clock, tile, later stages | 1.0 GHz | seventh pass: -52.6 ps after the clock tree, -40.4 ps on global routes, -121.5 ps extracted after the detailed route; with the threshold ECO, in the sign-off run, -1.4 ps on registers and -29.2 ps (TNS -0.85 ns) on the level-network outputs at SS | Tile back end, seventh pass, 9457ba2; Tile sign-off, seventh pass, f1f0ff8 |
 | Core clock, top | 1.0 GHz, setup slack at least 0 | WNS +0.7 ps, TNS 0, after placement, every timing class met; -57.8 ps on `fold_enable` into tile 7 in the landing check of 0f41fdf, before a fold-enable register stood in each gap | landing check of 48bb79b; Top placement with a fold-enable register in each gap |
-| Core clock, top, later stages | 1.0 GHz | RTL of b243416 with the tile's global-route views: -132.5 ps (TNS -1.81 ns) on global routes that overflow by 18,962; -258.1 ps at SS extracted in the sign-off checks on the route to pass 3, on a corridor lane, with the final tile views; flat across both levels on the final netlists -231.1 ps (TNS -18.28 ns) on a restore path, tile-to-tile paths met (+102.1 ps) | Both levels rebuilt, top routed to pass 3, 57005e4 |
+| Core clock, top, later stages | 1.0 GHz | RTL of b243416 with the tile's global-route views: -132.5 ps (TNS -1.81 ns) on global routes that overflow by 18,962; -258.1 ps at SS extracted in the sign-off checks on the route to pass 3, on a corridor lane, with the final tile views; flat across both levels on the final netlists -231.1 ps (TNS -18.28 ns) on a restore path; its tile-to-tile figures are optimistic, since it drops the resistance of top nets that end at tile pins | Both levels rebuilt, top routed to pass 3, 57005e4 |
 | Hold | at least 0 at SS and FF | tile +6.9 ps at FF on the route to pass 4 (-3.8 ps on the seventh pass); top -40.3 ps at FF extracted and -72.1 ps in shift mode at SS; flat -114.1 ps at FF, tiles to the east strip | Both levels rebuilt, top routed to pass 3 |
 | Latency, west input register to east output register | at most 8 cycles | 8 cycles (the tile's input register RI takes the plan's spare cycle) | bench run `test=workload`, landing check of df67b8e |
 | Throughput | one group a cycle | 1.000 group a cycle | same run |
@@ -187,11 +187,15 @@ Two tries were not kept: one split buffer for each row pair on the corridor lane
 lanes no faster and took the global route's overflow from 18,962 to 69,331 (record Top corridor
 lanes split for each row pair), and the tile's output registers moved one level up its clock
 tree, which clocked them later (record Tile output registers moved up the clock tree).
+The flat timing's report that every path between tiles meets does not hold: through a tile pin
+it keeps a top net's capacitance but not its resistance, and times the worst corridor lane with
+a 14.5 ps slew where the top's own run gives 1.30 ns.
 
 Not done yet: a clean detailed route of the tile and an early clock on its level-network output
 registers, the top's global route without overflow (M6 and M7 in the corridors, the spine and
 the gaps), a top detailed route past its fourth pass, repair on the routed top, a port-register
-skew that holds after routing, the top's LVS and drop, the drop of each instance, and one `make signoff`
+skew that holds after routing, the top's LVS shorts and drop, flat timing that keeps the
+resistance of top nets at tile pins, the drop of each instance, and one `make signoff`
 run from a clean checkout at both levels.
 
 ## RTL freeze
