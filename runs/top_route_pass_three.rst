@@ -192,7 +192,7 @@ Not run or not passed
 
 - LVS at the top ran after the other checks, alone at 2 threads, and finished this time in 394 s
   with a peak of 14.5 GB used on the machine: 6 of 7 items pass, and it finds 283 shorts, VDD to
-  VSS among them, the route's own.
+  VSS among them.
 - Mutants at the top, since the RTL did not change and the landing check of 9a45b36 ran them.
 - Levels, faults and record at the top, which need a whole run.
 - The drop per instance, since the top's drop has no figure while its route shorts VDD to VSS.
