@@ -25,7 +25,7 @@ TILE_PLACE_INPUTS = $(TILE_BUILD)/2_floorplan.odb $(TILE_COMMON) flow/cfu_tile/p
     flow/cfu_tile/scan_stitch.tcl flow/cfu_tile/place.tcl
 TILE_CTS_INPUTS = $(TILE_BUILD)/3_place.odb $(TILE_COMMON) flow/cfu_tile/cts.tcl flow/cfu_tile/threshold.tcl
 TILE_HOLD_INPUTS = $(TILE_BUILD)/4_1_cts.odb $(TILE_COMMON) flow/cfu_tile/cts_hold.tcl flow/cfu_tile/report.tcl
-TILE_GRT_INPUTS = $(TILE_BUILD)/4_cts.odb $(TILE_COMMON) flow/cfu_tile/grt.tcl flow/cfu_tile/report.tcl
+TILE_GRT_INPUTS = $(TILE_BUILD)/4_cts.odb $(TILE_COMMON) flow/cfu_tile/grt.tcl flow/cfu_tile/grt_reroute.tcl flow/cfu_tile/report.tcl
 TILE_ROUTE_SETTINGS = $(TILE_BUILD)/digest/route_settings.txt
 TILE_ROUTE_INPUTS = $(TILE_BUILD)/5_1_grt.odb flow/cfu_tile/setup.tcl flow/cfu_tile/route.tcl $(TILE_ROUTE_SETTINGS)
 TILE_ECO_INPUTS = $(TILE_BUILD)/5_route.odb $(TILE_COMMON) flow/cfu_tile/eco.tcl flow/cfu_tile/eco_apply.tcl flow/cfu_tile/report.tcl
@@ -115,10 +115,16 @@ $(TILE_BUILD)/4_cts.odb: $(TILE_BUILD)/digest/hold.sha
 	mkdir -p $(TILE_BUILD)/logs
 	$(TILE_OPENROAD) flow/cfu_tile/cts_hold.tcl 2>&1 | tee $(TILE_BUILD)/logs/4_cts.log; exit $${PIPESTATUS[0]}
 
-# Global route and its timing report, which stops before detailed routing on any overflow
+# Global route, repair and the timing report, with a full route in a second session where the router
+# reports overflow after the repair, which stops before detailed routing on any overflow that remains
 $(TILE_BUILD)/5_1_grt.odb: $(TILE_BUILD)/digest/grt.sha
 	mkdir -p $(TILE_BUILD)/logs
+	rm -f $@ $(TILE_BUILD)/5_1_grt_congested.odb
 	$(TILE_OPENROAD) flow/cfu_tile/grt.tcl 2>&1 | tee $(TILE_BUILD)/logs/5_1_grt.log; exit $${PIPESTATUS[0]}
+	if test -f $(TILE_BUILD)/5_1_grt_congested.odb; then \
+	    $(TILE_OPENROAD) flow/cfu_tile/grt_reroute.tcl 2>&1 | tee $(TILE_BUILD)/logs/5_1_grt_reroute.log; \
+	    exit $${PIPESTATUS[0]}; fi
+	test -f $@
 
 # Fill, detailed route and antenna check
 $(TILE_BUILD)/5_route.odb: $(TILE_BUILD)/digest/route.sha
