@@ -700,6 +700,16 @@ The tile and top back-end runs used the RTL of bbec206 and the placed tile views
      - 18,962
      - 65,495, 38,167, 36,864 and 26,132 after passes 0 to 3; 36,816 router markers in the sign-off run; 3,323 DRC markers on the sampled windows
      - 29,793 cells in the final layout, 4,136.3 um2
+   * - Tile global route: held registers and the congestion listing
+     - b243416 (flow of 8122aab), three tiles placed at 8, 6 and 4 threads
+     - tile
+     - global route, and the route stage's fill check
+     - -27.8, -24.7 and -25.8
+     - -1.56, -1.11 and -1.83
+     - 8.3, 6.8 and 5.7 at FF
+     - none reported by the router; 0, 3 and 12 cells in its listing
+     - not routed
+     - 47,661, 47,476 and 47,728 cells
 
 Records of the runs that decided something:
 
@@ -747,3 +757,4 @@ Records of the runs that decided something:
 - Tile output registers moved up the clock tree
 - Top corridor lanes split for each row pair
 - Both levels rebuilt, top routed to pass 3
+- Tile global route: held registers and the congestion listing
