@@ -126,5 +126,8 @@ at a group input register left at SDFHx1.
 
 ``make tile-route`` on the tile of the second run at 8 threads (4 threads, one pass) then
 passed the fill check and began detailed routing. It was stopped in pass 0, so no detailed route of these tiles was finished.
-Not run: ``make signoff`` to its end, and the top's stages on any of these tiles.
+``make top-global-route TOP_THREADS=8`` on the global-route views of the same tile ran from
+synthesis to the global route without a stop, with setup -107.3 ps and hold -59.3 ps over both
+corners and an overflow of 18,671, which the top's flow carries into detailed routing.
+Not run: ``make signoff`` to its end, and the top's stages after the global route.
 A tile placed in another run can still meet other faults that these three did not show.
