@@ -191,11 +191,10 @@ The flat timing's report that every path between tiles meets does not hold: thro
 it keeps a top net's capacitance but not its resistance, and times the worst corridor lane with
 a 14.5 ps slew where the top's own run gives 1.30 ns.
 
-`make signoff` from a clean checkout stopped in the tile's route stage, on a held register
-that the global-route stage's repair had sized up over its neighbour.
-That stage now lets the legalizer place such registers and checks the placement, and it judges
-overflow after the repair by the router's own warning, with a full route in a second session
-where the router warns (record Tile global route: held registers and the congestion listing).
+The tile's global-route stage lets the legalizer place the held registers that its repair
+resizes and checks the placement, and it judges overflow after the repair by the router's own
+warning, with a full route in a second session where the router warns (record Tile global
+route: held registers and the congestion listing).
 The tile's global placement does not repeat from run to run, so each `make signoff` lays out
 another tile.
 
